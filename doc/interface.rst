@@ -291,10 +291,14 @@ request is LinkError, until the link goes down.
 FDI transmit
 ------------
 
-A stack offers a beat with ``fdiN_lp_valid``. ``fdiN_pl_trdy`` is 1 only
-while the FDI status reads Active and the stack's input buffer has room for
-two more beats. It is the output of a register, and it also drops to 0 at
-once when ``rst_link_n`` is asserted, without waiting for an edge.
+A stack offers a beat with ``fdiN_lp_valid``. The adapter registers the
+FDI inputs at its pins, and a taken beat enters the stack's input buffer
+of four beats one cycle later. ``fdiN_pl_trdy`` is 1 only while the FDI
+status reads Active and the buffer has room for one more beat besides the
+beat in the input registers, which is counted whenever ``fdiN_pl_trdy``
+was 1 in the cycle before. It is the output of a register, and it also
+drops to 0 at once when ``rst_link_n`` is asserted, without waiting for an
+edge.
 
 In 68-byte mode a beat carries up to two 64-byte payloads: slot 0 in bits
 ``[511:0]`` and slot 1 in bits ``[1023:512]``. ``fdiN_lp_slot[k]`` marks slot

@@ -99,9 +99,12 @@ Each stage is one register.
    * - stage
      - unit
      - work
+   * - T0
+     - ``tx_ingress`` (one per stack)
+     - FDI input registers under the pins
    * - T1
      - ``tx_ingress`` (one per stack)
-     - FDI input registers, an input buffer of four beats, ``pl_trdy``
+     - input buffer of four beats, ``pl_trdy``
    * - T2
      - ``tx_arbiter``, ``retry_tx``
      - round robin per flit, sequence number, replay buffer write
@@ -291,6 +294,16 @@ registers, because synthesis had merged the test bypass into the logic
 behind it; the bypass became an OR that the test pin holds constant
 (commit 231a81b).
 
+A third change followed the first whole sign-off (run 8). Its slow-corner
+setup failed by 296 ps on 369 paths, all from the FDI data pins into the
+input buffers, because each pin fed four entries up to 300 um away within
+the 0.55 ns that the port budget leaves. The FDI inputs now pass through
+a register under their pins (stage T0) before the buffer, and
+``pl_trdy`` counts the beat that may stand in that register. Transmit
+latency grows by one cycle, to 7 cycles for 68-byte flits and 8 for
+256-byte flits, which is the specification's limit. The change adds 2,054
+flops and keeps the outline.
+
 Floorplan
 ---------
 
@@ -315,11 +328,11 @@ carry the power mesh.
   It starts 30.24 um below the north edge. The transmit region is sized
   from the row.
 * The row is kept out of the rotator's band. A band of rows north of it
-  holds the T1 registers and stack 0's receive output registers, and the
-  rest of the transmit pipeline lies south of it.
-* Stack 0's receive output registers are placed under their own pins
-  before the rest of the placement, so the receive bus crosses the
-  boundary register to register.
+  holds the T0 and T1 registers and stack 0's receive output registers,
+  and the rest of the transmit pipeline lies south of it.
+* Stack 0's receive output registers and both stacks' T0 input registers
+  are placed under their own pins before the rest of the placement, so
+  the buses cross the die register to register.
 * RDI transmit pins lie under the transmit region and receive pins under
   the receive region. The sideband, its synchronizers and both reset
   synchronizers sit at the south-west corner.

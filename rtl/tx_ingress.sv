@@ -1,4 +1,4 @@
-// FDI transmit input buffer of one stack, stage T1.
+// FDI transmit pin registers and input buffer of one stack, stages T0 and T1.
 module tx_ingress (
   input  logic          clk,
   input  logic          rst_n,
@@ -29,9 +29,37 @@ module tx_ingress (
   assign trdy_q = ready & link_active;
   assign beat_count = count;
 
-  // ENTRIES
-  // Every entry is a pin register. The entry at the write pointer loads in every
-  // cycle with trdy_q at 1, and the pointer moves on only past a kept beat.
+  // PIN REGISTERS (T0)
+  // The data register loads in every cycle with trdy_q at 1, so no input pin
+  // reaches a clock gate's enable.
+  logic          pin_clk;
+  logic [1023:0] pin_data;
+  logic [1:0]    pin_slot;
+  logic          pin_taken;
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (trdy_q),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= lp_data;
+    pin_slot <= lp_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      pin_taken <= 1'b0;
+    end else begin
+      pin_taken <= lp_valid & trdy_q;
+    end
+  end
+
+  // ENTRIES (T1)
+  // A taken beat is written at the write pointer one cycle after the pins, and
+  // the pointer moves on only past a kept beat.
   logic [1023:0] entry_data [0:3];
   logic [1:0]    entry_marks [0:3];
 
@@ -40,7 +68,7 @@ module tx_ingress (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (trdy_q & (write_pointer == 2'(index))),
+      .enable      (pin_taken & (write_pointer == 2'(index))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -49,8 +77,8 @@ module tx_ingress (
     logic [1:0]    marks_q;
 
     always_ff @(posedge entry_clk) begin
-      data_q <= lp_data;
-      marks_q <= lp_slot;
+      data_q <= pin_data;
+      marks_q <= pin_slot;
     end
 
     assign entry_data[index] = data_q;
@@ -58,13 +86,11 @@ module tx_ingress (
   end
 
   // ACCEPTANCE
-  logic accepted;
   logic marks_match;
   logic kept;
 
-  assign accepted = lp_valid & trdy_q;
-  assign marks_match = fmt256 ? (lp_slot == {expect_second, ~expect_second}) : (lp_slot != 2'b00);
-  assign kept = accepted & marks_match;
+  assign marks_match = fmt256 ? (pin_slot == {expect_second, ~expect_second}) : (pin_slot != 2'b00);
+  assign kept = pin_taken & marks_match;
 
   // HEAD AND NEXT BEAT
   logic [1:0] next_pointer;
@@ -105,13 +131,14 @@ module tx_ingress (
 
   // POINTERS AND READY
   // The next count is formed for every number of beats popped, so the late take
-  // from the arbiter only selects among flop-based sums.
+  // from the arbiter only selects among flop-based sums. A beat may stand in the
+  // pin registers whenever trdy_q is 1, so ready holds one entry back for it.
   logic [2:0] count_after [0:2];
   logic       ready_after [0:2];
 
   for (genvar pops = 0; pops < 3; pops++) begin : g_count
     assign count_after[pops] = count + {2'b00, kept} - 3'(pops);
-    assign ready_after[pops] = count_after[pops] <= 3'd2;
+    assign ready_after[pops] = count_after[pops] + {2'b00, trdy_q} <= 3'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -130,7 +157,7 @@ module tx_ingress (
       slot0_taken <= slot0_taken_next;
       expect_second <= expect_second ^ (kept & fmt256);
       ready <= ready_after[popped];
-      proto_error <= accepted & fmt256 & ~marks_match;
+      proto_error <= pin_taken & fmt256 & ~marks_match;
     end
   end
 
