@@ -331,8 +331,13 @@ carry the power mesh.
   holds the T0 and T1 registers and stack 0's receive output registers,
   and the rest of the transmit pipeline lies south of it.
 * Stack 0's receive output registers and both stacks' T0 input registers
-  are placed under their own pins before the rest of the placement, so
-  the buses cross the die register to register.
+  are placed below their own pins before the rest of the placement, so
+  the buses cross the die register to register. Stack 1's registers take
+  the top rows. Stack 0's stand about 20 um lower, just above the macro
+  row, so that the receive bus arrives there while stack 1's transmit bus
+  leaves along the north edge. With all of them in the top rows the router
+  detoured crossing wires by up to 240 um where the pins of the two stacks
+  meet (run 9).
 * RDI transmit pins lie under the transmit region and receive pins under
   the receive region. The sideband, its synchronizers and both reset
   synchronizers sit at the south-west corner.
@@ -351,8 +356,17 @@ the macros' 50 ps hold time needs are placed in the channels. Hold buffers
 must stay under 10% of standard-cell area, and SLVT cells under 25% of the
 cells.
 
+The tree is built of SLVT buffers, and no other step may use SLVT cells.
+With LVT buffers the slow-corner insertion reached 350.7 ps at the port
+registers (run 8). The SLVT tree of run 9 gives 319.2 ps and 40.6 ps of
+skew, with 1,231 SLVT buffers, 0.95% of the cells.
+
 The power grid runs from M1 rails through sparse middle-layer straps to an
-M8/M9 mesh. Static IR drop must stay within 3% on each rail.
+M8/M9 mesh. Static IR drop must stay within 3% on each rail. M8 and M9
+carry no signals, so their straps stand at 10.8 um, half the pitch of the
+M7 straps. At the M7 pitch the drop reached 3.68% in the north rows (run
+8), which lay 17 um from the nearest M8 strap; at 10.8 um it is 2.56%
+(run 9, 128 mW at the workload's activity).
 
 Known weaknesses
 ----------------

@@ -183,7 +183,8 @@ $(FINAL_DIR)/$(TOP).def: $(FLOW_OUT)/8_final.def
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/scripts/gds.py
 	$(KLAYOUT_PY) flow/scripts/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef --gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  --lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+	  --gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --allow-empty '^fake' $< $@
 
 final: $(FINAL_DIR)/$(TOP).gds $(FLOW_OUT)/8_final.spef
@@ -226,7 +227,8 @@ views: $(FINAL_DIR)/$(TOP).gds $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 .PHONY: cts route eco final views
 
 # TREE AND CELL CHECKS
-CELL_LEFS := $(addprefix --lef $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_128x64.lef)
+CELL_LEFS := $(addprefix --lef $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+               asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 CHECK_DEF ?= $(FLOW_OUT)/8_final.def
 SETTING    = $(shell sed -n 's/^set $(1) //p' flow/settings.tcl)
 
@@ -265,7 +267,9 @@ check-cases: $(FLOW_OUT)/5_cts.odb $(CHECK_DEF)
 # The flow's and the checks' folders are emptied first, so the build goes to GDS, ECO included, from the sources
 # alone. The sign-off command and every own check then run even after one of them fails, and the summary gives the
 # verdict. The scan check reads the final netlist.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
+SIGNOFF_ARGS   ?=
 SIGNOFF_STATUS := $(BUILD)/signoff/$(TOP)_steps
 OWN_CHECKS     := scan-shift reset-x clock-check hold-share slvt-share utilization-check
 
@@ -274,7 +278,7 @@ signoff:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory final > $(SIGNOFF_STATUS)/flow.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/flow.exit
 	if [ "$$(cat $(SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
-	  $(SIGNOFF) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT) > $(SIGNOFF_STATUS)/signoff.log 2>&1; \
+	  $(SIGNOFF) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_STATUS)/signoff.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/signoff.exit; \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW_OUT)/8_final.v > $(SIGNOFF_STATUS)/$$check.log 2>&1; \

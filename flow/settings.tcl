@@ -21,6 +21,7 @@ set macro_order {0 8 1 9 2 10 3 11 4 12 5 13 6 14 7 15}
 set pin_layers_long {M5 M7}
 set pin_layers_short {M4 M6}
 set fdi_bus_order interleaved
+set pin_register_row 72
 
 # TAPS
 set tap_distance 25
@@ -30,6 +31,7 @@ set rail_pitch 0.54
 set strap_m5_pitch 10.8
 set strap_m6_pitch 10.8
 set mesh_pitch 21.6
+set top_mesh_pitch 10.8
 
 # SCAN
 set scan_link_chains 32
@@ -38,10 +40,14 @@ set scan_sb_chains 1
 # PLACEMENT
 set place_density 0.60
 set place_setup_margin 0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set clock_only_cells {*_ASAP7_75t_SL}
+set slew_margin 30
+set cap_margin 20
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_skew_bound 60
 set clock_insertion_max 350
@@ -62,9 +68,10 @@ set supply_layer_max M9
 
 # ECO
 set eco_hold_margin 2
+set eco_setup_margin 20
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # LIMITS
 set hold_share_max 0.10

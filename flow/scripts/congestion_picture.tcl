@@ -2,6 +2,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/$macro_master.lef
 read_def $::env(PICTURE_DEF)
 

@@ -5,14 +5,16 @@ set out $::env(FLOW_OUT)
 read_db $out/3_place.odb
 read_sdc $flow_dir/constraints/func.sdc
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 # The platform prices clock wires at about M2, while the trunk runs on M5 at under half the resistance.
 set_wire_rc -clock -layer $clock_wire_layer
 
 # CLOCK TREES
+# The tree is built of SLVT buffers, which no other step may use.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_bound
+set_dont_use $clock_only_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -78,7 +80,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 source $flow_dir/scripts/hold_repair.tcl
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent_max

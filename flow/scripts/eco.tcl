@@ -7,23 +7,26 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set_dont_use $dont_use_cells
+set_dont_use $clock_only_cells
 read_spef $out/7_route.spef
 
 # VIOLATIONS
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "ECO routed slack: setup %.1f ps, hold %.1f ps" $setup $hold]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO routed slack: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $limits]
 set block [ord::get_db_block]
 
-if {$setup < 0 || $hold < 0} {
+if {$setup < $eco_setup_margin || $hold < 0 || $limits > 0} {
   # Cells that stand now are locked, so that only new and resized cells move.
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
 
-  repair_design
-  if {$setup < 0} { repair_timing -setup }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # The ECO routes the whole design again, which moves long wires, so setup is repaired with a margin.
+  if {$setup < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
   source $flow_dir/scripts/hold_repair.tcl
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent_max
   detailed_placement

@@ -10,8 +10,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_m5_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_m6_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 5.4
+
+# M8 and M9 carry no signals, so their straps stand twice as dense as those on M7. At the M7 pitch the static drop
+# reached 3.6% in the north rows, 17 um from the nearest M8 strap.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $top_mesh_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $top_mesh_pitch -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set_dont_use $dont_use_cells
+set_dont_use $clock_only_cells
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
