@@ -110,3 +110,33 @@ beside this table.
      - 0
      - 18,643
      - Run 8: the first whole sign-off
+   * - run9
+     - f734b9f
+     - final database
+     - -139.5 (final)
+     - -8,732
+     - +4.5
+     - 0
+     - 0
+     - 19,825
+     - Runs 9 to 11: FDI pin registers and the crossing at the north edge
+   * - run10
+     - f734b9f
+     - ECO
+     - -69.4 (ECO)
+     - -3,048
+     - +1.7
+     - 0
+     - 0
+     - 19,715
+     - Runs 9 to 11: FDI pin registers and the crossing at the north edge
+   * - run11
+     - b8d952b
+     - ECO
+     - -35.4 (ECO)
+     - -495
+     - +6.0
+     - 0
+     - 0
+     - 20,156
+     - Runs 9 to 11: FDI pin registers and the crossing at the north edge
