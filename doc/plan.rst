@@ -371,8 +371,8 @@ M7 straps. At the M7 pitch the drop reached 3.68% in the north rows (run
 Known weaknesses
 ----------------
 
-These were found by the unit and top-level testbenches, by the models or
-by reading the design, and are open.
+These were found by the unit and top-level testbenches, by the models, by
+the flow's runs or by reading the design, and are open.
 
 * A pause flit that arrives corrupted is not recognized, so the receiver
   loses flit framing until the partner pauses again or the link retrains.
@@ -387,8 +387,11 @@ by reading the design, and are open.
   without retry.
 * The testbench cannot vary the synchronizer latency between 2 and 3
   cycles (review finding 6), because it cannot reach inside the design.
-* Setup at the slow corner misses by 296 ps on the FDI input paths, and
-  slew, IR drop and clock insertion miss their limits in run 8 (see the
-  runs table). The next step for setup is a register stage at the FDI
-  pins, which adds one transmit cycle and brings the 256-byte worst case
-  to the limit of 8.
+* The two crossing buses share the north half of the die with the macro
+  row's band. The router detours crossing nets there, and the ECO's full
+  reroute detours some of them again after the repair, so setup at the
+  slow corner and the slew limit still miss (runs table). The next steps
+  are a floorplan that gives each crossing bus its own height and copies of
+  the arbiter's control registers nearer their loads.
+* The 256-byte transmit latency is 8 cycles, the specification's limit, since
+  the FDI pin registers were added. Any further transmit stage breaks it.

@@ -87,7 +87,14 @@ def main():
     if abs(float(settings["utilization"]) - TARGET_UTILIZATION) > 1e-6:
         fail(f"the settings start at {settings['utilization']} utilization, not {TARGET_UTILIZATION}")
     start = (plan["cell_area"] + plan["macro_area"]) / ((core[2] - core[0]) * (core[3] - core[1]))
-    if abs(start - TARGET_UTILIZATION) > 0.005:
+    # The starting utilization fixes the outline at RTL freeze. From then on the core is the frozen one, and a later
+    # netlist may fill it to another share.
+    if "frozen_core" in settings:
+        frozen_width, frozen_height = (float(value) for value in settings["frozen_core"].strip("{}").split())
+        if abs(core[2] - core[0] - frozen_width) > 0.01 or abs(core[3] - core[1] - frozen_height) > 0.01:
+            fail(f"the core is {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, not the frozen "
+                 f"{frozen_width:.3f} x {frozen_height:.3f} um")
+    elif abs(start - TARGET_UTILIZATION) > 0.005:
         fail(f"utilization at the floorplan is {100 * start:.1f}%, not {100 * TARGET_UTILIZATION:.0f}%")
     if abs(die_width / die_height - TARGET_ASPECT) > 0.05:
         fail(f"the outline is {die_width:.2f} x {die_height:.2f} um, not 3:1")
