@@ -356,7 +356,8 @@ the macros' 50 ps hold time needs are placed in the channels. Hold buffers
 must stay under 10% of standard-cell area, and SLVT cells under 25% of the
 cells.
 
-The tree is built of SLVT buffers, and no other step may use SLVT cells.
+The tree is built of SLVT buffers. No repair step may use SLVT cells,
+and only the last ECO swaps cells on failing paths to their SLVT twins.
 With LVT buffers the slow-corner insertion reached 350.7 ps at the port
 registers (run 8). The SLVT tree of run 9 gives 319.2 ps and 40.6 ps of
 skew, with 1,231 SLVT buffers, 0.95% of the cells.

@@ -156,17 +156,31 @@ $(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/eco.sha $(FLOW_OUT)/7_route.spef
 	! grep -E 'DRT-0199' $(FLOW_OUT)/logs/7_eco.log | tail -1 | grep -qv 'violations = 0\.$$' \
 	  || { echo "ECO FAIL the routing of the ECO leaves violations"; mv $@ $(FLOW_OUT)/7_eco_violations.odb; exit 1; }
 
-eco: $(FLOW_OUT)/7_eco.odb
+$(FLOW_OUT)/7_eco.spef: $(FLOW_OUT)/7_eco.odb flow/scripts/extract.tcl
+	FLOW_STAGE=7_eco $(FLOW_ENV) $(PNR_RUN) flow/scripts/extract.tcl > $(FLOW_OUT)/logs/7_eco_extract.log 2>&1 \
+	  || (tail -20 $(FLOW_OUT)/logs/7_eco_extract.log; exit 1)
+	head -4 $(FLOW_OUT)/reports/7_eco_timing.rpt
+
+# The last ECO swaps cells to SLVT on the routed database, which moves no wire.
+$(FLOW_OUT)/vt.sha: $(FLOW_OUT)/7_eco.spef FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/7_eco.odb $(FLOW_OUT)/7_eco.spef $(FUNC_SDC) $(KIT_SCRIPT) flow/scripts/eco_vt.tcl
+
+$(FLOW_OUT)/7_vt.odb: $(FLOW_OUT)/vt.sha $(FLOW_OUT)/7_eco.spef
+	$(FLOW_ENV) $(PNR_RUN) flow/scripts/eco_vt.tcl > $(FLOW_OUT)/logs/7_vt.log 2>&1 \
+	  || (tail -20 $(FLOW_OUT)/logs/7_vt.log; exit 1)
+	grep '^VT' $(FLOW_OUT)/logs/7_vt.log
+
+eco: $(FLOW_OUT)/7_vt.odb
 
 # FINAL
 FINAL_DIR   := $(FLOW_OUT)/final
 KLAYOUT_PY  ?= $(or $(PYTHON_EXE),python3)
 KIT_DIR     := $(FLOW_HOME)/platforms/asap7
 
-$(FLOW_OUT)/final.sha: $(FLOW_OUT)/7_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/7_eco.odb $(KIT_SCRIPT) flow/scripts/final.tcl
+$(FLOW_OUT)/final.sha: $(FLOW_OUT)/7_vt.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/7_vt.odb $(KIT_SCRIPT) flow/scripts/final.tcl
 
-$(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.def $(FLOW_OUT)/8_final.v &: $(FLOW_OUT)/final.sha $(FLOW_OUT)/7_eco.odb
+$(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.def $(FLOW_OUT)/8_final.v &: $(FLOW_OUT)/final.sha $(FLOW_OUT)/7_vt.odb
 	$(FLOW_ENV) $(PNR_RUN) flow/scripts/final.tcl > $(FLOW_OUT)/logs/8_final.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/8_final.log; exit 1)
 

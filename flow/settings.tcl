@@ -41,7 +41,7 @@ set scan_sb_chains 1
 set place_density 0.60
 set place_setup_margin 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
-set clock_only_cells {*_ASAP7_75t_SL}
+set slvt_cells {*_ASAP7_75t_SL}
 set slew_margin 30
 set cap_margin 20
 
@@ -69,6 +69,8 @@ set supply_layer_max M9
 # ECO
 set eco_hold_margin 2
 set eco_setup_margin 20
+set vt_setup_margin 10
+set vt_rounds 4
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -12,9 +12,9 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_wire_rc -clock -layer $clock_wire_layer
 
 # CLOCK TREES
-# The tree is built of SLVT buffers, which no other step may use.
+# The tree is built of SLVT buffers. Repair takes no SLVT cell, and only the last ECO swaps cells to SLVT.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_bound
-set_dont_use $clock_only_cells
+set_dont_use $slvt_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1

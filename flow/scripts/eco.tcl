@@ -8,7 +8,7 @@ read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-set_dont_use $clock_only_cells
+set_dont_use $slvt_cells
 read_spef $out/7_route.spef
 
 # VIOLATIONS

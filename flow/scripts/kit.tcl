@@ -15,7 +15,8 @@ foreach corner $kit_corners {
   set tag [dict get {slow SS fast FF} $corner]
   foreach group [list AO_LVT_${tag}_nldm_211120.lib.gz INVBUF_LVT_${tag}_nldm_220122.lib.gz \
                    OA_LVT_${tag}_nldm_211120.lib.gz SIMPLE_LVT_${tag}_nldm_211120.lib.gz SEQ_LVT_${tag}_nldm_220123.lib \
-                   INVBUF_SLVT_${tag}_nldm_220122.lib.gz] {
+                   AO_SLVT_${tag}_nldm_211120.lib.gz INVBUF_SLVT_${tag}_nldm_220122.lib.gz \
+                   OA_SLVT_${tag}_nldm_211120.lib.gz SIMPLE_SLVT_${tag}_nldm_211120.lib.gz SEQ_SLVT_${tag}_nldm_220123.lib] {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_$group
   }
   read_liberty -corner $corner $lib_dir/$macro_master.lib

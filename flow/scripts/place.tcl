@@ -6,7 +6,7 @@ read_db $out/2_setup.odb
 read_sdc $flow_dir/constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-set_dont_use $clock_only_cells
+set_dont_use $slvt_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 # GLOBAL PLACEMENT

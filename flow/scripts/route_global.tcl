@@ -8,7 +8,7 @@ read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-set_dont_use $clock_only_cells
+set_dont_use $slvt_cells
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
