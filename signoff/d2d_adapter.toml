@@ -1,9 +1,9 @@
 include = "signoff/d2d_adapter.limits.toml"
 design = "design.json"
 
-# The timing group's constraint audit did not finish within its default hour on this design's 6,300 ports and
-# 26,000 registers, so every time-out is tripled.
-patience = 3
+# The timing group's constraint audit needs about 4 hours on this design's 6,321 ports (run 12), so every time-out
+# is six times its default.
+patience = 6
 
 # The flow's build folder; a run on a kept database names its own with -D flow=...
 [vars]
