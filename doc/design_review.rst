@@ -92,14 +92,14 @@ First round
        macro, against 2.5 mW assumed.
      - serious
      - ``wclk`` and ``rclk`` gated; grid sized for the Liberty figure.
-     - Sign-off power and IR drop on the workload (run 8): power passes; IR drop is 3.59% on VDD and 3.68% on VSS against 3%, an open item
+     - Sign-off power and IR drop on the workload (run 13): power 128.5 mW, of which 39.3 mW in the macros; IR drop 2.90% against 3%, passes (3.68% in run 8, before the denser M8/M9 mesh)
    * - 11
      - Macros clocked early at the slow corner are barely early at the fast
        one, so their 50 ps hold fails on 2,304 inputs.
      - serious
      - Hold cells budgeted per macro input in the channels; macro inputs
        driven from registers on the macro's own leaf.
-     - Hold at every corner in the sign-off run's timing reports (run 8, worst +3.5 ps at the fast corner; the slack check itself did not report) and the hold-cell share script (5.06% of cell area)
+     - Sign-off slack check, hold at every corner in both modes (run 13, passes, worst +6.2 ps at the fast corner), and the hold-cell share script (5.57% of cell area)
    * - 12
      - Latency was optimistic for a straddling 68-byte flit.
      - minor
@@ -112,13 +112,13 @@ First round
      - minor
      - ``scan_en`` free in the flow's constraints; a crossing entry of its
        own for ``scan_shift``.
-     - ``scan_shift`` hold at the fast corner in the sign-off run's timing reports, and the crossings check in both modes (run 8; crossings pass, hold positive)
+     - Sign-off slack check in ``scan_shift`` at every corner (run 13, passes, hold +6.2 ps at the fast corner), and the crossings check in both modes (run 13, passes)
    * - 14
      - With minimum port delays of 0, input registers clocked late fail
        fast-corner hold.
      - minor
      - None to the limit; hold cells budgeted.
-     - Hold at the input ports at every corner in the sign-off run's timing reports (run 8, positive) and the hold-cell share script
+     - Sign-off slack check, hold at every corner, input ports included (run 13, passes), and the hold-cell share script
 
 Second round
 ------------

@@ -359,15 +359,15 @@ cells.
 The tree is built of SLVT buffers. No repair step may use SLVT cells,
 and only the last ECO swaps cells on failing paths to their SLVT twins.
 With LVT buffers the slow-corner insertion reached 350.7 ps at the port
-registers (run 8). The SLVT tree of run 9 gives 319.2 ps and 40.6 ps of
-skew, with 1,231 SLVT buffers, 0.95% of the cells.
+registers (run 8). The SLVT tree gives 323.3 ps and 44.7 ps of skew in
+run 13. With the last ECO's swaps, SLVT cells are 1.61% of the cells.
 
 The power grid runs from M1 rails through sparse middle-layer straps to an
 M8/M9 mesh. Static IR drop must stay within 3% on each rail. M8 and M9
 carry no signals, so their straps stand at 10.8 um, half the pitch of the
 M7 straps. At the M7 pitch the drop reached 3.68% in the north rows (run
-8), which lay 17 um from the nearest M8 strap; at 10.8 um it is 2.56%
-(run 9, 128 mW at the workload's activity).
+8), which lay 17 um from the nearest M8 strap; at 10.8 um it is 2.90%
+(run 13, 128.5 mW at the workload's activity).
 
 Known weaknesses
 ----------------

@@ -140,3 +140,23 @@ beside this table.
      - 0
      - 20,156
      - Runs 9 to 11: FDI pin registers and the crossing at the north edge
+   * - run12 sign-off
+     - 7ae20eb
+     - make signoff
+     - -18.7 (sign-off, SS)
+     - -65
+     - +6.2
+     - 0
+     - 0
+     - 19,998
+     - Runs 12 and 13: make signoff from clean checkouts
+   * - run13 sign-off
+     - 6c7acae
+     - make signoff
+     - +22.1 (sign-off, SS)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,998
+     - Runs 12 and 13: make signoff from clean checkouts

@@ -7,40 +7,46 @@ arbitration, 68-byte and 256-byte flit packing, CRC-16, go-back-N retry
 from a replay buffer of 16 `fakeregfile_128x64` macros, receive alignment
 and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 
-![Routed layout: transmit region and macro row in the west, receive region in the east](doc/layout.png)
+![Routed layout of run 13: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
-**The design is not signed off.** Run 8 is routed with no router violation
-at the fixed outline, and passes the function, equivalence, crossing,
-DRC, LVS, power and gate-level checks of the sign-off command, but setup,
-slew, IR drop and clock insertion still miss. That whole sign-off run was
-cut off in its timing group, so it gave no verdict. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen (see the
-implementation plan, section RTL freeze); the outline is a die of
-349.002 x 116.370 um and a core of 344.682 x 112.050 um.
+**The design is not signed off.** `make signoff` ran from a clean checkout
+(run 13): the flow rebuilt the design to a routed GDS at the frozen outline,
+and the sign-off command passed 23 checks, among them setup and hold in
+both modes at every corner, DRC, LVS, routing, IR drop, power, equivalence,
+crossings and the gate-level runs. Slew still misses on 180 pins at the slow
+corner, and 19 scan outputs have no port buffer. The constraint audit behind
+the sdc, constrained, exceptions and clocks checks needs about four hours on
+this design's 6,321 ports (measured in run 12), longer than run 13's
+3-hour time-out, so it was stopped after 20 minutes. Those four checks gave
+no verdict, and the run ended in SIGNOFF FAIL. The configuration now gives
+every tool six times its default time-out, so a whole run takes about five
+hours. The project's own checks all pass. Every miss stands in `signoff/pending` with
+its figure. The RTL is frozen (see the implementation plan, section RTL
+freeze); the outline is a die of 349.002 x 116.370 um and a core of 344.682 x
+112.050 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| transmit beats per cycle | at least 1.0 | 1.000 | sign-off bench, workload run, commit 8b73967 |
+| transmit beats per cycle | at least 1.0 | 1.000 | sign-off bench, workload run, run 13 |
 | receive beats per cycle | at least 1.0 | 1.000 | same |
-| transmit latency | at most 8 cycles | 6 | sign-off bench, latency run, commit 8b73967 |
+| transmit latency | at most 8 cycles | 8 (256-byte flits; 7 for 68-byte flits) | sign-off bench, latency run, run 13 |
 | receive latency | at most 8 cycles | 7 | same |
-| cells (synthesis) | 100,000 planned by the specification | 87,669 | run 7 synthesis, commit 8f89700 |
-| utilization at the floorplan | 48% | 48.0% | run 7 floorplan |
-| setup slack at placement, slow corner | at least -50 ps | +46.1 ps | run 7 placement |
-| global-route overflow | 0 | 0 | runs 3 to 8 |
-| router violations after the final check | 0 | 0 | run 8 |
-| setup slack, routed, slow corner | at least 0 | -296 ps | sign-off run on run 8, its timing report (the run was cut off before the slack check reported) |
-| hold slack, routed, every corner and mode | at least 0 | +3.5 ps | same |
-| DRC and LVS | no marker | none | sign-off run on run 8 |
-| slew and capacitance | within the Liberty limits | 662 pins over the slew limit, 3 over capacitance | sign-off run on run 8 |
-| clock insertion, flops, macros and port registers | at most 350 ps | 350.7 ps (slow corner) | run 8, project's clock report |
-| clock skew, macros included | at most 80 ps | 39.2 ps slow, 25.8 ps fast | same |
-| hold buffers, share of cell area | under 10% | 5.06% | run 8, project's script |
-| SLVT share of cells | at most 25% | 0% | run 8, project's script |
-| static IR drop per rail | at most 3% | 3.59% VDD, 3.68% VSS | sign-off run on run 8 |
-| scan shift through all 33 chains | passes | passes | run 8 final netlist, project's script |
-| control outputs known after reset | passes | passes | synthesized netlist, project's script |
-| sign-off verdict | SIGNOFF PASS | none: the whole run on run 8 was cut off in its timing group; its finished checks and their misses are in `runs/` and `signoff/pending` | sign-off run on run 8 |
+| cells (synthesis) | 100,000 planned by the specification | 91,975 | run 13 synthesis |
+| outline | frozen at RTL freeze | die 349.002 x 116.370 um, core 344.682 x 112.050 um, 49.9% full at the floorplan | run 13 floorplan |
+| global-route overflow | 0 | 0 | run 13 |
+| setup slack, every mode and corner | at least 0 | +22.1 ps (slow corner, functional mode) | sign-off run 13 |
+| hold slack, every mode and corner | at least 0 | +6.2 ps (fast corner) | sign-off run 13 |
+| routing, DRC and LVS | no marker | none | sign-off run 13 |
+| slew and capacitance | within the Liberty limits | 180 pins over the slew limit and 1 over capacitance at the slow corner | sign-off run 13 |
+| static IR drop per rail | at most 3% | 2.90% (20.3 mV at 128.5 mW) | sign-off run 13 |
+| clock insertion, flops, macros and port registers | at most 350 ps | 323.3 ps (slow corner) | run 13, project's clock report |
+| clock skew, macros included | at most 80 ps | 44.7 ps slow, 30.6 ps fast | same |
+| hold buffers, share of cell area | under 10% | 5.57% | run 13, project's script |
+| SLVT share of cells | at most 25% | 1.61% | run 13, project's script |
+| utilization after routing | at most 70% (the project's own limit) | 63.8% | run 13, project's script |
+| scan shift through all 33 chains | passes | passes, 1,748 shift cycles | run 13 final netlist, project's script |
+| control outputs known after reset | passes | passes | run 13 synthesized netlist, project's script |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: electrical open, and sdc, constrained, exceptions and clocks stopped unjudged | sign-off run 13 |
 
 ## Using it
 
@@ -68,4 +74,4 @@ utilization), and fails unless all of them pass.
 - `doc/interface.rst`: ports, formats, retry rules, sideband, registers and resets
 - `doc/retry_model.rst`: what the retry models check and leave out
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 13's main figures as the sign-off command wrote them (`--record`)
