@@ -396,3 +396,9 @@ the flow's runs or by reading the design, and are open.
   the arbiter's control registers nearer their loads.
 * The 256-byte transmit latency is 8 cycles, the specification's limit, since
   the FDI pin registers were added. Any further transmit stage breaks it.
+* The scan reorder in the clock-tree stage joins the scan ports straight to
+  the new chain ends and drops their port buffers, so 19 scan outputs have
+  none (run 13). Keeping them moved the routed result too far to take
+  (run 14).
+* The last ECO's SLVT swaps look at setup and slew only, not at hold
+  slack, and made a hold miss worse in run 14.

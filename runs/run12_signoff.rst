@@ -107,6 +107,30 @@ close. Make then ran the project's own checks, which all pass:
 Run 13's figures are in ``runs/signoff.csv``, written by the run's
 ``--record``.
 
+Run 14: scan ports that keep their buffers
+------------------------------------------
+
+The scan outputs lose their buffers in the clock-tree stage, where the
+chains are stitched again in clock-leaf order: the reorder joins each
+output port straight to the new last flop's net, and the port's own buffer,
+left without a load, is removed. Inputs are joined the same way, ahead of
+their buffers. Run 14 kept the buffers, rewired to the new chain ends, and
+ran the flow again from the clock tree on run 13's placement. The route
+came out different enough to undo run 13's closure:
+
+.. code-block:: text
+
+   ECO routed slack: setup -169.3 ps, hold -2.3 ps, 1160 slew and capacitance violations
+   worst slack max -146.03        (after the ECO; run 13: -35.41)
+   worst slack min -9.80
+   VT round 4: 0 cells to SLVT, setup 13.7 ps, hold -12.6 ps, 257 slew and 0 capacitance violations
+   worst slack min -12.63         (final, TNS -118.69)
+
+The change is not taken. The flow's routed result moves far on a small
+change upstream, and the SLVT swaps made a hold miss worse, since they
+also speed up paths with little hold slack. The port-buffer miss stays
+open, and no sign-off ran on run 14.
+
 Next steps
 ----------
 
@@ -115,5 +139,6 @@ Next steps
   early in a session.
 * Slew: buffer the detoured crossing nets without a full reroute, or keep
   the crossing out of the north band (see run 9's record).
-* Port buffers on the scan outputs: find the step after placement that
-  joins the chain ends straight to their ports.
+* Port buffers on the scan ports: keep them through the reorder, as run 14
+  did, once the route is stable enough to take the change.
+* The SLVT swaps should leave alone cells on paths with little hold slack.

@@ -160,3 +160,13 @@ beside this table.
      - 0
      - 19,998
      - Runs 12 and 13: make signoff from clean checkouts
+   * - run14
+     - 5883ec0 and a changed scan reorder
+     - final database
+     - +13.8 (final; -146.0 after the ECO)
+     - 0
+     - -12.6
+     - 0
+     - 0
+     - 20,165
+     - Runs 12 and 13: make signoff from clean checkouts
