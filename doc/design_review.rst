@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviews that had only the
 requirements and the plan, and that worked concrete cases through it. A
 second round of cases came later from a reading of the plan and the
-requirements. Each row gives the failing case, its severity, the fix or the
+requirements. A third round reviewed the register stage at the FDI input
+pins that followed the first whole sign-off, with the requirements, the
+plan and the change alone. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are runs of
 the top-level testbench (``+test=NAME``), sign-off checks, or flow runs
 recorded under ``runs/``.
@@ -159,3 +161,44 @@ Second round
      - The figure counts only beats filled by first transmissions of
        accepted flits, checked against the flits accepted on FDI.
      - ``workload``: the transmit figure counts only beats filled by first transmissions, checked against the flits accepted on FDI
+
+Third round
+-----------
+
+The change was worked through cycle by cycle: no entry is overwritten (the
+reachable states of count, ready and the pin register were enumerated),
+back-to-back beats from one stack and from both, arbiter stalls, 256-byte
+halves with a pause, wrong slot marks, link-up falling and the link reset
+with a beat in the pin register, retrain, and the first cycle after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - The plan's latency table still gave the figures from before the pin
+       registers (7 cycles for a 256-byte flit where 8 is now right).
+     - minor
+     - Table corrected to 6 or 7 cycles for 68-byte flits and 7 or 8 for
+       256-byte flits.
+     - ``latency``: 8 cycles worst case in the sign-off bench (run 13)
+   * - 20
+     - The latency run offers a 256-byte flit every 12 cycles, an even
+       spacing, so every flit meets the same NOP phase and only one of the
+       two 256-byte cases is measured.
+     - minor
+     - None yet. A trial of the run with a spacing of 13 cycles, not kept,
+       measured 8 cycles, so the limit held in both phases there.
+     - Open: the ``latency`` run should space 256-byte flits by an odd number of cycles
+   * - 21
+     - Nothing checks inside the design that a beat in the pin register
+       always finds a free entry.
+     - minor
+     - None yet; an assertion that the pin register holds a beat only with
+       at most three entries in use was proposed.
+     - Open: the review's state enumeration only

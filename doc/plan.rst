@@ -158,10 +158,10 @@ assumes.
      - cycles
      - why
    * - transmit, 68-byte
-     - 5, or 6 for a flit that straddles two beats
+     - 6, or 7 for a flit that straddles two beats
      - its tail leaves one beat later
    * - transmit, 256-byte
-     - 6, or 7 behind the first half of a NOP flit
+     - 7, or 8 behind the first half of a NOP flit
      - a flit is granted only with both halves held
    * - receive, 256-byte
      - 6 to the first half
@@ -300,9 +300,9 @@ input buffers, because each pin fed four entries up to 300 um away within
 the 0.55 ns that the port budget leaves. The FDI inputs now pass through
 a register under their pins (stage T0) before the buffer, and
 ``pl_trdy`` counts the beat that may stand in that register. Transmit
-latency grows by one cycle, to 7 cycles for 68-byte flits and 8 for
-256-byte flits, which is the specification's limit. The change adds 2,054
-flops and keeps the outline.
+latency grows by one cycle (see Latency), which brings 256-byte flits to
+the specification's limit. The change adds 2,054 flops and keeps the
+outline, and was reviewed as the third round of the design review.
 
 Floorplan
 ---------
