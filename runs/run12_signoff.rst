@@ -92,8 +92,8 @@ it stood among the electrical items that the command's summary left to
 ``report.json``, and it was not read then.
 
 The constraint audit was stopped after 20 minutes, since at run 12's rate
-it could not end within the 3-hour time-out before the session had to
-close. Make then ran the project's own checks, which all pass:
+it could not end within the 3-hour time-out. Make then ran the project's
+own checks, which all pass:
 
 .. code-block:: text
 
@@ -105,7 +105,9 @@ close. Make then ran the project's own checks, which all pass:
    UTILIZATION 63.8% of 38621.6 um2 of core (limit 70%)
 
 Run 13's figures are in ``runs/signoff.csv``, written by the run's
-``--record``.
+``--record``. ``make views`` then wrote the hand-off views of run 13 (LEF,
+Liberty at the slow and fast corners, netlist, SPEF, SDC by mode and the
+clock report) without rebuilding any stage.
 
 Run 14: scan ports that keep their buffers
 ------------------------------------------
