@@ -192,9 +192,10 @@ with a beat in the pin register, retrain, and the first cycle after reset.
        spacing, so every flit meets the same NOP phase and only one of the
        two 256-byte cases is measured.
      - minor
-     - None yet. A trial of the run with a spacing of 13 cycles, not kept,
-       measured 8 cycles, so the limit held in both phases there.
-     - Open: the ``latency`` run should space 256-byte flits by an odd number of cycles
+     - 256-byte flits alternate 12 and 13 cycles apart, and the run fails
+       unless both phases are met. With the old spacing all 10 flits met
+       one phase, and the new check failed.
+     - ``latency``: 4 flits at 7 cycles and 6 at 8, 6 and 4 on the two phases
    * - 21
      - Nothing checks inside the design that a beat in the pin register
        always finds a free entry.

@@ -21,6 +21,8 @@ module d2d_scoreboard
   int     rx_latency_worst = 0;
   int     tx_latency_by_offset [int];
   int     rx_latency_by_offset [int];
+  int     tx_flits256_by_latency [int];
+  int     tx_flits256_by_parity [2] = '{0, 0};
 
   function automatic bit in_window(longint cycle);
     return measure && cycle >= window_start && cycle < window_end;
@@ -64,6 +66,11 @@ module d2d_scoreboard
       if (latency > tx_latency_worst) tx_latency_worst = latency;
       if (!tx_latency_by_offset.exists(received.offset) || tx_latency_by_offset[received.offset] < latency)
         tx_latency_by_offset[received.offset] = latency;
+      if (received.fmt256) begin
+        if (!tx_flits256_by_latency.exists(latency)) tx_flits256_by_latency[latency] = 0;
+        tx_flits256_by_latency[latency]++;
+        tx_flits256_by_parity[int'(received.cycle[0] - expected.cycle[0]) % 2]++;
+      end
     end
 
     for (int beat = 0; beat < 2; beat++)

@@ -44,7 +44,11 @@ task automatic measure_latency(bit fmt256, int flits);
   for (int i = 0; i < flits; i++) begin
     if (i % 2 == 0) u_stack0.flits_to_send = 1;
     else            u_stack1.flits_to_send = 1;
-    tick(12);
+
+    // 256-byte flits alternate 12 and 13 cycles apart, because the transmitter
+    // sends NOP halves on a phase that toggles every cycle and an even spacing
+    // would meet only one of its two halves.
+    tick((fmt256 && i % 2 == 1) ? 13 : 12);
   end
   tick(100);
   u_scoreboard.latency_enable = 1'b0;
@@ -65,6 +69,12 @@ task automatic test_latency();
     fail("latency run did not reach 17 dword offsets in each direction");
   measure_latency(1'b1, 10);
   if (u_scoreboard.tx_latency_worst <= 0 || u_scoreboard.rx_latency_worst <= 0) fail("no latency measured");
+  foreach (u_scoreboard.tx_flits256_by_latency[latency])
+    $display("256-byte flits: %0d transmitted in %0d cycles", u_scoreboard.tx_flits256_by_latency[latency], latency);
+  $display("256-byte flits: %0d and %0d launched an even and an odd number of cycles after they were sampled",
+           u_scoreboard.tx_flits256_by_parity[0], u_scoreboard.tx_flits256_by_parity[1]);
+  if (u_scoreboard.tx_flits256_by_parity[0] == 0 || u_scoreboard.tx_flits256_by_parity[1] == 0)
+    fail("latency run met the transmit phase of 256-byte flits on one half only");
   $display("FIGURE tx_latency_cycles %0d", u_scoreboard.tx_latency_worst);
   $display("FIGURE rx_latency_cycles %0d", u_scoreboard.rx_latency_worst);
 endtask
