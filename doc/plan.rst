@@ -101,7 +101,7 @@ Each stage is one register.
      - work
    * - T0
      - ``tx_ingress`` (one per stack)
-     - FDI input registers under the pins
+     - FDI input registers below their pins
    * - T1
      - ``tx_ingress`` (one per stack)
      - input buffer of four beats, ``pl_trdy``
@@ -298,7 +298,7 @@ A third change followed the first whole sign-off (run 8). Its slow-corner
 setup failed by 296 ps on 369 paths, all from the FDI data pins into the
 input buffers, because each pin fed four entries up to 300 um away within
 the 0.55 ns that the port budget leaves. The FDI inputs now pass through
-a register under their pins (stage T0) before the buffer, and
+a register below their pins (stage T0) before the buffer, and
 ``pl_trdy`` counts the beat that may stand in that register. Transmit
 latency grows by one cycle (see Latency), which brings 256-byte flits to
 the specification's limit. The change adds 2,054 flops and keeps the
