@@ -5,6 +5,13 @@ EQUIV_TOOL := eqcheck
 
 THREADS ?= 8
 
+# The tools come with the machine; a missing one stops the build before any step.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 # SYNTHESIS
 SYNTH_RUN = $(SYNTH_TOOL) --run-record $(FLOW_OUT)/synth/run.json tools/synth.tcl
 
