@@ -200,6 +200,9 @@ with a beat in the pin register, retrain, and the first cycle after reset.
      - Nothing checks inside the design that a beat in the pin register
        always finds a free entry.
      - minor
-     - None yet; an assertion that the pin register holds a beat only with
-       at most three entries in use was proposed.
-     - Open: the review's state enumeration only
+     - An assertion in ``tx_ingress`` requires at most three entries in
+       use whenever the pin register holds a beat. It leaves the netlist
+       unchanged. With ``pl_trdy`` allowing a fourth entry it failed in 10
+       of the 12 bench runs.
+     - every bench run but ``latency`` and ``retry_cex``, which never fill
+       an input buffer

@@ -161,4 +161,7 @@ module tx_ingress (
     end
   end
 
+  // A beat in the pin registers is written at the write pointer, so it must find a free entry
+  assert property (@(posedge clk) disable iff (!rst_n) pin_taken |-> count <= 3'd3);
+
 endmodule
