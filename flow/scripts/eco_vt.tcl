@@ -11,6 +11,7 @@ read_spef $out/7_eco.spef
 # SLVT SWAPS
 # The cells on paths that still miss setup, and the drivers of pins over the slew limit, take their SLVT twins. A
 # twin differs from its LVT cell only in the threshold implant, so no cell or wire moves and the routes stand.
+# Hold is read at the fast corner, in ps as the constraints give it.
 proc swap_to_slvt {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]]} { return 0 }
@@ -18,6 +19,15 @@ proc swap_to_slvt {inst} {
   set twin [[ord::get_db] findMaster $name]
   if {$twin eq "NULL"} { return 0 }
   $inst swapMaster $twin
+
+  # A faster cell also shortens hold paths through it, so the swap is undone where it leaves hold below the margin.
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $::hold_margin} {
+      $inst swapMaster $master
+      return 0
+    }
+  }
   return 1
 }
 

@@ -80,10 +80,24 @@ proc leaf_order {chain} {
   return $ordered
 }
 
-proc restitch {chain input output} {
+# The chain ends keep the port buffers that placement put on them: the first flop takes the net that fed the old
+# first flop, and the buffer toward the output port moves to the new last flop.
+proc port_buffer {net output} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    set next [[$inst findITerm Y] getNet]
+    if {$next eq "NULL"} continue
+    if {$output in [lindex [scan_loads $next] 1]} { return $iterm }
+  }
+  return ""
+}
+
+proc restitch {old_chain chain input output} {
   global block
   set old {}
-  set net [[$block findBTerm $input] getNet]
+  set net [[[lindex $old_chain 0] findITerm SI] getNet]
   foreach flop $chain {
     set pin [$flop findITerm SI]
     lappend old [[$pin getNet] getName]
@@ -91,10 +105,19 @@ proc restitch {chain input output} {
     $pin connect $net
     set net [[$flop findITerm QN] getNet]
   }
+  set tail [[[lindex $old_chain end] findITerm QN] getNet]
+  set buffer [port_buffer $tail $output]
   set port [$block findBTerm $output]
-  lappend old [[$port getNet] getName]
-  $port disconnect
-  $port connect $net
+  if {$buffer ne ""} {
+    if {$tail ne $net} {
+      $buffer disconnect
+      $buffer connect $net
+    }
+  } else {
+    lappend old [[$port getNet] getName]
+    $port disconnect
+    $port connect $net
+  }
   foreach name [lsort -unique $old] {
     set stale [$block findNet $name]
     if {$stale ne "NULL"} { remove_unread $stale }
@@ -125,6 +148,6 @@ foreach {input output} $ends {
   set ordered [leaf_order $chain]
   incr before [leaf_changes $chain]
   incr after [leaf_changes $ordered]
-  restitch $ordered $input $output
+  restitch $chain $ordered $input $output
 }
 puts "SCAN reordered by clock leaf: $before leaf changes along the chains before, $after after"
