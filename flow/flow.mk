@@ -165,22 +165,35 @@ $(FLOW_OUT)/7_eco.spef: $(FLOW_OUT)/7_eco.odb flow/scripts/extract.tcl
 $(FLOW_OUT)/vt.sha: $(FLOW_OUT)/7_eco.spef FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/7_eco.odb $(FLOW_OUT)/7_eco.spef $(FUNC_SDC) $(KIT_SCRIPT) flow/scripts/eco_vt.tcl
 
-$(FLOW_OUT)/7_vt.odb: $(FLOW_OUT)/vt.sha $(FLOW_OUT)/7_eco.spef
+$(FLOW_OUT)/7_vt.odb $(FLOW_OUT)/7_vt.def $(FLOW_OUT)/split_nets.txt &: $(FLOW_OUT)/vt.sha $(FLOW_OUT)/7_eco.spef
 	$(FLOW_ENV) $(PNR_RUN) flow/scripts/eco_vt.tcl > $(FLOW_OUT)/logs/7_vt.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/7_vt.log; exit 1)
 	grep '^VT' $(FLOW_OUT)/logs/7_vt.log
 
-eco: $(FLOW_OUT)/7_vt.odb
+# Nets still over the slew limit get a buffer halfway along their routes.
+$(FLOW_OUT)/split.sha: $(FLOW_OUT)/7_vt.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/7_vt.odb $(FLOW_OUT)/split_nets.txt $(KIT_SCRIPT) flow/scripts/midpoints.py \
+	  flow/scripts/eco_split.tcl
+
+$(FLOW_OUT)/7_split.odb: $(FLOW_OUT)/split.sha $(FLOW_OUT)/7_vt.odb
+	$(PYTHON) flow/scripts/midpoints.py $(FLOW_OUT)/7_vt.def $(FLOW_OUT)/split_nets.txt $(FLOW_OUT)/split_points.txt
+	$(FLOW_ENV) $(PNR_RUN) flow/scripts/eco_split.tcl > $(FLOW_OUT)/logs/7_split.log 2>&1 \
+	  || (tail -20 $(FLOW_OUT)/logs/7_split.log; exit 1)
+	grep '^SPLIT' $(FLOW_OUT)/logs/7_split.log
+	! grep -E 'DRT-0199' $(FLOW_OUT)/logs/7_split.log | tail -1 | grep -qv 'violations = 0\.$$' \
+	  || { echo "SPLIT FAIL the routing of the split nets leaves violations"; mv $@ $(FLOW_OUT)/7_split_violations.odb; exit 1; }
+
+eco: $(FLOW_OUT)/7_split.odb
 
 # FINAL
 FINAL_DIR   := $(FLOW_OUT)/final
 KLAYOUT_PY  ?= $(or $(PYTHON_EXE),python3)
 KIT_DIR     := $(FLOW_HOME)/platforms/asap7
 
-$(FLOW_OUT)/final.sha: $(FLOW_OUT)/7_vt.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/7_vt.odb $(KIT_SCRIPT) flow/scripts/final.tcl
+$(FLOW_OUT)/final.sha: $(FLOW_OUT)/7_split.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/7_split.odb $(KIT_SCRIPT) flow/scripts/final.tcl
 
-$(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.def $(FLOW_OUT)/8_final.v &: $(FLOW_OUT)/final.sha $(FLOW_OUT)/7_vt.odb
+$(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.def $(FLOW_OUT)/8_final.v &: $(FLOW_OUT)/final.sha $(FLOW_OUT)/7_split.odb
 	$(FLOW_ENV) $(PNR_RUN) flow/scripts/final.tcl > $(FLOW_OUT)/logs/8_final.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/logs/8_final.log; exit 1)
 

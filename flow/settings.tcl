@@ -71,6 +71,9 @@ set eco_hold_margin 2
 set eco_setup_margin 20
 set vt_setup_margin 10
 set vt_rounds 4
+set split_slew_limit 290
+set split_buffer BUFx4_ASAP7_75t_SL
+set split_route_rounds 3
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -67,3 +67,32 @@ for {set round 1} {$round <= $vt_rounds} {incr round} {
 puts "VT $total cells swapped to SLVT"
 
 write_db $out/7_vt.odb
+
+# NETS TO SPLIT
+# The router takes some crossing nets far around the north band, and their slew stays over the limit whatever drives
+# them. Nets within reach of the limit are listed with their pins, and the routes are written out, so that the next
+# stage can put a buffer halfway along each routed path.
+set_max_transition $split_slew_limit [current_design]
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+set to_split [dict create]
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set to_split [$net getName] $net
+}
+set channel [open $out/split_nets.txt w]
+dict for {name net} $to_split {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set point "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+    if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+  }
+  puts $channel "$name|$driver|[join $loads ,]"
+}
+close $channel
+puts "VT [dict size $to_split] nets over [format %.0f $split_slew_limit] ps of slew or over a capacitance limit to split"
+write_def $out/7_vt.def

@@ -2,7 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/settings.tcl
 source $flow_dir/scripts/kit.tcl
 set out $::env(FLOW_OUT)
-read_db $out/7_vt.odb
+read_db $out/7_split.odb
 
 # FILL
 filler_placement $fill_cells
