@@ -35,12 +35,14 @@ if {$setup < $eco_setup_margin || $hold < 0 || $limits > 0} {
   }
 
   # ROUTES
-  # Every signal wire is removed, and the design is routed again from a new global route. Routing only the nets of
+  # Every data wire is removed, and the design is routed again from a new global route. Routing only the nets of
   # new and moved cells among the standing wires, or along guides updated by an incremental global route, left
-  # 4,000 to 230,000 violations, while the whole design routes clean in about three minutes.
+  # 4,000 to 230,000 violations, while the whole design routes clean in about three minutes. The clock nets keep
+  # their routes, which the hold repair was made against: routed again, they took a branch through the crossing
+  # and added 17 ps of insertion and 15 ps of hold miss (run 16).
   set nets 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
