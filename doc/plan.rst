@@ -338,6 +338,13 @@ carry the power mesh.
   leaves along the north edge. With all of them in the top rows the router
   detoured crossing wires by up to 240 um where the pins of the two stacks
   meet (run 9).
+* The crossing still asks for more horizontal tracks than the band above
+  the row holds between x = 156 and 240 um, so the router takes some
+  crossing nets down to the south edge and back, up to 290 um for 100 um of
+  half-perimeter. A last stage after the ECO therefore puts a buffer
+  halfway along the routed path of every net within 30 ps of the slew
+  limit, where the old wire leaves free tracks for both halves, and routes
+  only those nets again (runs 15 to 17).
 * RDI transmit pins lie under the transmit region and receive pins under
   the receive region. The sideband, its synchronizers and both reset
   synchronizers sit at the south-west corner.
@@ -356,11 +363,13 @@ the macros' 50 ps hold time needs are placed in the channels. Hold buffers
 must stay under 10% of standard-cell area, and SLVT cells under 25% of the
 cells.
 
-The tree is built of SLVT buffers. No repair step may use SLVT cells,
-and only the last ECO swaps cells on failing paths to their SLVT twins.
-With LVT buffers the slow-corner insertion reached 350.7 ps at the port
-registers (run 8). The SLVT tree gives 323.3 ps and 44.7 ps of skew in
-run 13. With the last ECO's swaps, SLVT cells are 1.61% of the cells.
+The tree is built of SLVT buffers. No repair step may use SLVT cells.
+Only the last ECO swaps cells on failing paths to their SLVT twins, and
+the split stage's buffers are SLVT. With LVT buffers the slow-corner
+insertion reached 350.7 ps at the port registers (run 8). The ECO keeps the
+clock routes when it routes the data nets again, since a rerouted branch
+added 17 ps (run 16). The SLVT tree gives 343.2 ps of insertion and
+66.7 ps of skew in run 17, and SLVT cells are 2.71% of the cells.
 
 The power grid runs from M1 rails through sparse middle-layer straps to an
 M8/M9 mesh. Static IR drop must stay within 3% on each rail. M8 and M9
@@ -388,17 +397,10 @@ the flow's runs or by reading the design, and are open.
   without retry.
 * The testbench cannot vary the synchronizer latency between 2 and 3
   cycles (review finding 6), because it cannot reach inside the design.
-* The two crossing buses share the north half of the die with the macro
-  row's band. The router detours crossing nets there, and the ECO's full
-  reroute detours some of them again after the repair, so setup at the
-  slow corner and the slew limit still miss (runs table). The next steps
-  are a floorplan that gives each crossing bus its own height and copies of
-  the arbiter's control registers nearer their loads.
+* The two crossing buses share the north band with the macro row's band,
+  and the router still detours some crossing nets after the ECO. The split
+  stage mends their slew afterwards, but the detours cost wire and power,
+  and a floorplan that gives each crossing bus its own height would remove
+  them.
 * The 256-byte transmit latency is 8 cycles, the specification's limit, since
   the FDI pin registers were added. Any further transmit stage breaks it.
-* The scan reorder in the clock-tree stage joins the scan ports straight to
-  the new chain ends and drops their port buffers, so 19 scan outputs have
-  none (run 13). Keeping them moved the routed result too far to take
-  (run 14).
-* The last ECO's SLVT swaps look at setup and slew only, not at hold
-  slack, and made a hold miss worse in run 14.
