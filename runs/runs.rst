@@ -170,3 +170,33 @@ beside this table.
      - 0
      - 20,165
      - Runs 12 and 13: make signoff from clean checkouts
+   * - run15 sign-off
+     - 59dbe45
+     - make signoff, stopped in the constraint audit
+     - +22.1 (sign-off, SS)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,998
+     - Runs 15 to 17: detoured nets split along their routes
+   * - run16 sign-off
+     - aa2b27e
+     - make signoff
+     - +30.6 (sign-off, SS)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,131
+     - Runs 15 to 17: detoured nets split along their routes
+   * - run17
+     - d3cfa75
+     - final database, sign-off of the layout checks
+     - +26.2 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,034
+     - Runs 15 to 17: detoured nets split along their routes
