@@ -375,8 +375,8 @@ The power grid runs from M1 rails through sparse middle-layer straps to an
 M8/M9 mesh. Static IR drop must stay within 3% on each rail. M8 and M9
 carry no signals, so their straps stand at 10.8 um, half the pitch of the
 M7 straps. At the M7 pitch the drop reached 3.68% in the north rows (run
-8), which lay 17 um from the nearest M8 strap; at 10.8 um it is 2.90%
-(run 13, 128.5 mW at the workload's activity).
+8), which lay 17 um from the nearest M8 strap; at 10.8 um it is 2.85%
+(run 17, 128.6 mW at the workload's activity).
 
 Known weaknesses
 ----------------
