@@ -104,6 +104,46 @@ for byte, as a flow of the same commit in the working folder.
 The hold repair in the split stage found 41 endpoints and took 1,645 delay
 cells for them.
 
+The sign-off command passed 27 checks. Electrical passed for the first
+time, and the constraint audit gave its first verdicts, in about two hours
+for both modes: sdc, constrained and exceptions passed. Clocks failed one
+item, so the verdict is SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed      setup +30.6 ps (func, SS), hold +6.6 ps (FF)
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk_link: 0.053074 ns (at most 0.05),
+         u_tx.u_ingress1.g_entry[0].data_q[232]$_DFF_P_/CLK at 0.3448, mean 0.2918; 48 of 25902 port registers over
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF FAIL d2d_adapter (not signed off): 27 passed; failed: clocks
+
+The same branch failed the project's clock report (350.6 ps of insertion
+against 350 ps, skew 73.1 ps); the other own checks passed. While the
+command ran, a ``make views`` with another thread count in the run's
+folder rebuilt the flow's stages up to the ECO there. It left the files
+that the command reads as they were (the synthesized netlist came out
+byte for byte the same, and the final DEF and GDS were not touched), but
+the own checks after the command then rebuilt the database at 8 threads.
+The rebuilt final DEF has the same checksum as the one that the command
+judged.
+
+.. code-block:: text
+
+   SIGNOFF SUMMARY
+     flow to GDS        pass
+     sign-off command   FAIL  SIGNOFF FAIL d2d_adapter (not signed off): 27 passed; failed: clocks
+     scan_shift         pass  SCAN SHIFT PASS 33 chains, 1748 cycles
+     reset_x            pass  RESET X PASS 23 outputs known in every cycle
+     clock_check        FAIL  CLOCK FAIL with 1 faults; not in the pending list
+     hold_share         pass  HOLD 16423 hold cells, 1189.1 um2, 5.91% of 20130.9 um2 of standard cells (limit 10%)
+     slvt_share         pass  VT 131919 cells: L 128264, SL 3655; SLVT 2.77% (limit 25%)
+     utilization_check  pass  UTILIZATION 64.2% of 38621.6 um2 of core
+   MAKE SIGNOFF FAIL 2 of 8 steps did not pass
+
 Run 17
 ------
 
