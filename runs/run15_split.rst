@@ -1,4 +1,4 @@
-Runs 15 to 17: detoured nets split along their routes
+Runs 15 to 18: detoured nets split along their routes
 =====================================================
 
 Run 13's slew misses lay on crossing nets that the ECO's full reroute had
@@ -217,10 +217,33 @@ in the kit. The project's own checks all passed.
 
 ``make views`` then wrote the hand-off views from run 17's database.
 
+Run 18
+------
+
+Run 18 is ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_J=8`` of
+commit 375f5cd, whose flow is run 17's, in a fresh clone. Its final DEF has
+the same checksum as run 17's. The constraint audit took about 110 minutes, and
+every check passed. ``runs/signoff.csv`` is this run's ``--record``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed      setup +26.2 ps (func, SS), hold +5.9 ps (FF)
+   PASS  clocks       16 of 16 items passed
+         port_skew/func/SS/clk_link pass 0.044146 ns (at most 0.05),
+         u_tx.u_ingress0.g_entry[1].data_q[796]$_DFF_P_/CLK at 0.3359, mean 0.2917
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF PASS d2d_adapter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ...
+   MAKE SIGNOFF PASS 8 steps
+
 What stays open
 ---------------
 
-* Run 17 has had no whole sign-off run, so the constraint audit has not
-  judged it. Its SDC and synthesized netlist are run 16's.
 * The split stage mends the detours after the fact. A floorplan that gives
-  each crossing bus its own height would remove them.
+  each crossing bus its own height would remove them and the wire they
+  cost.
+* The port skew passes with 5.9 ps to spare at the slow corner, on the
+  gated trees of the input-buffer entries in the crossing band.

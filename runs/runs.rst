@@ -179,7 +179,7 @@ beside this table.
      - 0
      - 0
      - 19,998
-     - Runs 15 to 17: detoured nets split along their routes
+     - Runs 15 to 18: detoured nets split along their routes
    * - run16 sign-off
      - aa2b27e
      - make signoff
@@ -189,7 +189,7 @@ beside this table.
      - 0
      - 0
      - 20,131
-     - Runs 15 to 17: detoured nets split along their routes
+     - Runs 15 to 18: detoured nets split along their routes
    * - run17
      - d3cfa75
      - final database, sign-off of the layout checks
@@ -199,4 +199,14 @@ beside this table.
      - 0
      - 0
      - 20,034
-     - Runs 15 to 17: detoured nets split along their routes
+     - Runs 15 to 18: detoured nets split along their routes
+   * - run18 sign-off
+     - 375f5cd
+     - make signoff, SIGNOFF PASS
+     - +26.2 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,034
+     - Runs 15 to 18: detoured nets split along their routes

@@ -4,16 +4,16 @@ d2d_adapter,bench_rx_beats_per_cycle,1
 d2d_adapter,bench_rx_latency_cycles,7
 d2d_adapter,bench_tx_beats_per_cycle,1
 d2d_adapter,bench_tx_latency_cycles,8
-d2d_adapter,cell_area_um2,20130.9
+d2d_adapter,cell_area_um2,20034.4
 d2d_adapter,core_area_um2,38621.6
 d2d_adapter,die_area_um2,40613.4
 d2d_adapter,excepted_endpoints,1712
 d2d_adapter,exceptions,19
-d2d_adapter,hold_slack_ns,0.006596
+d2d_adapter,hold_slack_ns,0.005938
 d2d_adapter,max_delays_ns,7
 d2d_adapter,period_ns,1
-d2d_adapter,power_mw,129.011
-d2d_adapter,setup_slack_ns,0.03064
+d2d_adapter,power_mw,128.586
+d2d_adapter,setup_slack_ns,0.026155
 d2d_adapter,synth_cells,91959
 d2d_adapter,timed_endpoints,139166
-d2d_adapter,wire_length_um,1.85922e+06
+d2d_adapter,wire_length_um,1.84472e+06

@@ -7,57 +7,48 @@ arbitration, 68-byte and 256-byte flit packing, CRC-16, go-back-N retry
 from a replay buffer of 16 `fakeregfile_128x64` macros, receive alignment
 and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 
-![Routed layout of run 17: transmit region and macro row in the west, receive region in the east](doc/layout.png)
+![Routed layout of runs 17 and 18: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
-**The design is not signed off yet.** `make signoff` ran from a clean
-checkout in run 16 (commit aa2b27e). The flow rebuilt the design to a
-routed GDS at the frozen outline, and the sign-off command passed 27
-checks, among them setup and hold in both modes at every corner,
-electrical (slew, capacitance and port buffers, met for the first time),
+**The sign-off command passes: SIGNOFF PASS in run 18.** `make signoff`
+ran from a clean checkout of commit 375f5cd (run 18). The flow rebuilt the
+design to a routed GDS at the frozen outline, byte for byte the database of
+run 17, and the sign-off command passed all 28 checks that apply, in both
+modes at every corner: setup and hold, electrical (slew, capacitance and
+port buffers), clocks, the constraint audit (sdc, constrained, exceptions),
 DRC, LVS, routing, IR drop, power, equivalence, crossings, the gate-level
-runs, and for the first time the constraint audit's sdc, constrained and
-exceptions. It failed one item of clocks, so its verdict is SIGNOFF FAIL:
-48 of 25,902 port registers were clocked more than 50 ps after the mean
-at the slow corner (53.1 ps at worst), all on one branch of stack 1's
-entry-0 tree in the crossing band. The project's own clock report failed
-on the same branch, with 350.6 ps of insertion against the limit of 350 ps.
-
-Run 17 (commit d3cfa75, the current flow) keeps the clock routes through
-the ECO's reroute, which brings the latest flop to 343.2 ps. Its flow, a
-sign-off run of every check that depends on the layout, and the project's
-own checks all pass. The constraint audit, which takes about two hours,
-has not been run on it, so the clocks item is not yet judged there. By
-the project's own timing of the clock pins, the latest flop arrives
-49.9 ps after the mean (the midpoint of early and late arrival), where the
-same measure read about 57 ps in run 16 against the command's 53.1 ps. `signoff/pending` is empty, since no miss
-is expected on run 17. The RTL is frozen (see the implementation plan,
-section RTL freeze); the outline is a die of 349.002 x 116.370 um and a
-core of 344.682 x 112.050 um.
+runs, bench, coverage and mutants. The project's own checks pass as
+well, so `make signoff` ends in MAKE SIGNOFF PASS, and `signoff/pending` is
+empty. Run 16, the first whole run of the split stage, had failed one
+clocks item (53.1 ps of port skew against 50 ps) and the project's clock
+report (350.6 ps of insertion against 350 ps) on one branch that the ECO's
+reroute had lengthened; the ECO now keeps the clock routes. The RTL is
+frozen (see the implementation plan, section RTL freeze); the outline is a
+die of 349.002 x 116.370 um and a core of 344.682 x 112.050 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| transmit beats per cycle | at least 1.0 | 1.000 | sign-off bench, workload run, run 16 |
+| transmit beats per cycle | at least 1.0 | 1.000 | sign-off bench, workload run, run 18 |
 | receive beats per cycle | at least 1.0 | 1.000 | same |
-| transmit latency | at most 8 cycles | 8 (256-byte flits; 7 for 68-byte flits) | sign-off bench, latency run, run 16 |
+| transmit latency | at most 8 cycles | 8 (256-byte flits; 7 for 68-byte flits) | sign-off bench, latency run, run 18 |
 | receive latency | at most 8 cycles | 7 | same |
-| cells (synthesis) | 100,000 planned by the specification | 91,975 | run 16 synthesis |
-| outline | frozen at RTL freeze | die 349.002 x 116.370 um, core 344.682 x 112.050 um, 49.9% full at the floorplan | run 16 floorplan |
-| global-route overflow | 0 | 0 | runs 16 and 17 |
-| setup slack, every mode and corner | at least 0 | +30.6 ps (run 16), +26.2 ps (run 17), slow corner, functional mode | sign-off runs 16 and 17 |
-| hold slack, every mode and corner | at least 0 | +6.6 ps (run 16), +5.9 ps (run 17), fast corner | sign-off runs 16 and 17 |
-| routing, DRC and LVS | no marker | none | sign-off runs 16 and 17 |
-| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | sign-off runs 16 and 17 |
-| clock arrival at port registers | within 50 ps of the mean | 53.1 ps after the mean in run 16, 48 registers over; not judged in run 17 | sign-off run 16 |
-| constraints (sdc, constrained, exceptions) | pass | pass | sign-off run 16 |
-| static IR drop per rail | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | sign-off run 17 |
-| clock insertion, flops, macros and port registers | at most 350 ps | 343.2 ps (slow corner; 350.6 ps in run 16) | run 17, project's clock report |
+| cells (synthesis) | 100,000 planned by the specification | 91,975 | run 18 synthesis |
+| outline | frozen at RTL freeze | die 349.002 x 116.370 um, core 344.682 x 112.050 um, 49.9% full at the floorplan | run 18 floorplan |
+| global-route overflow | 0 | 0 | run 18 |
+| setup slack, every mode and corner | at least 0 | +26.2 ps (slow corner, functional mode) | sign-off run 18 |
+| hold slack, every mode and corner | at least 0 | +5.9 ps (fast corner) | sign-off run 18 |
+| routing, DRC and LVS | no marker | none | sign-off run 18 |
+| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | sign-off run 18 |
+| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner (53.1 ps in run 16) | sign-off run 18 |
+| constraints (sdc, constrained, exceptions) | pass | pass | sign-off run 18 |
+| static IR drop per rail | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | sign-off run 18 |
+| clock insertion, flops, macros and port registers | at most 350 ps | 343.2 ps (slow corner; 350.6 ps in run 16) | run 18, project's clock report |
 | clock skew, macros included | at most 80 ps | 66.7 ps slow, 36.2 ps fast | same |
-| hold buffers, share of cell area | under 10% | 5.45% | run 17, project's script |
-| SLVT share of cells | at most 25% | 2.71% | run 17, project's script |
-| utilization after routing | at most 70% (the project's own limit) | 63.9% | run 17, project's script |
-| scan shift through all 33 chains | passes | passes, 1,748 shift cycles | run 17 final netlist, project's script |
-| control outputs known after reset | passes | passes | run 17 synthesized netlist, project's script |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clocks, port skew 53.1 ps against 50 ps; run 17 not yet judged by a whole run | sign-off run 16 |
+| hold buffers, share of cell area | under 10% | 5.45% | run 18, project's script |
+| SLVT share of cells | at most 25% | 2.71% | run 18, project's script |
+| utilization after routing | at most 70% (the project's own limit) | 63.9% | run 18, project's script |
+| scan shift through all 33 chains | passes | passes, 1,748 shift cycles | run 18 final netlist, project's script |
+| control outputs known after reset | passes | passes | run 18 synthesized netlist, project's script |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | sign-off run 18 |
 
 ## Using it
 
@@ -90,4 +81,4 @@ utilization), and fails unless all of them pass.
 - `doc/interface.rst`: ports, formats, retry rules, sideband, registers and resets
 - `doc/retry_model.rst`: what the retry models check and leave out
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 16's main figures as the sign-off command wrote them (`--record`)
+- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`)
