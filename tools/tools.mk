@@ -62,11 +62,12 @@ endef
 SCAN_NETLIST  ?= $(BUILD)/flow/3_place.v
 RESET_NETLIST ?= $(BUILD)/flow/synth/$(TOP).v
 
+# The checks build nothing: each reads the netlist that the flow has written, and fails if it is missing.
 .PHONY: scan-shift reset-x sim-cases
-scan-shift: $(SCAN_NETLIST)
+scan-shift:
 	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_OUT)/scan_shift)
 
-reset-x: $(RESET_NETLIST)
+reset-x:
 	$(call reset_x,$(RESET_NETLIST),$(CHECKS_OUT)/reset_x)
 
 # Each check must refuse a netlist with a broken chain or a control register without reset.
