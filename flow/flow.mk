@@ -85,7 +85,7 @@ flow-checks: $(FLOW_OUT)/3_place.odb
 	  grep -q '^CHECKS DONE 0 failures' $(FLOW_OUT)/logs/checks_$$(basename $$sdc .sdc).log && [ $$status -eq 0 ] || exit 1; \
 	done
 
-floorplan-check: $(FLOW_OUT)/3_place.def
+floorplan-check:
 	$(PYTHON) flow/checks/floorplan_check.py $(FLOW_OUT)/3_place.def flow/settings.tcl $(FLOW_OUT)/floorplan.json
 
 # The check must refuse a layout that breaks the targets.
@@ -217,14 +217,23 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/scripts/gds.py
 final: $(FINAL_DIR)/$(TOP).gds $(FLOW_OUT)/8_final.spef
 
 # HAND-OFF VIEWS
+# Each corner's SPEF and model come from sessions of their own. The router's extraction carries about 15% more
+# capacitance than sign-off's, so the views' parasitics are extracted by OpenROAD from the final DEF, as sign-off
+# does. The LEF is written with the slow corner.
 VIEWS := $(FLOW_OUT)/views
 
-$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).lef &: $(FLOW_OUT)/8_final.spef flow/scripts/views.tcl
+$(VIEWS)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).def flow/scripts/views_extract.tcl
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(FLOW_ENV) $(PNR_RUN) flow/scripts/views.tcl > $(FLOW_OUT)/logs/views_$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_OUT)/logs/views_$$corner.log; exit 1; }; \
-	done
+	VIEW_CORNER=$* VIEW_DEF=$< $(FLOW_ENV) openroad -no_init -exit -threads $(THREADS) flow/scripts/views_extract.tcl \
+	  > $(FLOW_OUT)/logs/views_extract_$*.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/views_extract_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP).lef &: $(VIEWS)/$(TOP)_slow.spef flow/scripts/views.tcl $(FUNC_SDC)
+	VIEW_CORNER=slow $(FLOW_ENV) $(PNR_RUN) flow/scripts/views.tcl > $(FLOW_OUT)/logs/views_slow.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/views_slow.log; exit 1; }
+
+$(VIEWS)/$(TOP)_fast.lib: $(VIEWS)/$(TOP)_fast.spef flow/scripts/views.tcl $(FUNC_SDC)
+	VIEW_CORNER=fast $(FLOW_ENV) $(PNR_RUN) flow/scripts/views.tcl > $(FLOW_OUT)/logs/views_fast.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/logs/views_fast.log; exit 1; }
 
 $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_scan_shift.sdc &: $(FLOW_OUT)/8_final.odb $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(VIEWS)
@@ -237,40 +246,49 @@ $(VIEWS)/$(TOP).v: $(FLOW_OUT)/8_final.v
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).spef: $(FLOW_OUT)/8_final.spef
+$(VIEWS)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/clock_report.txt: $(FLOW_OUT)/8_final.spef flow/checks/clock_report.tcl
+# The clock report reads the views' parasitics, which serve both corners since the kit has one set of RC rules.
+define clock_report
 	mkdir -p $(VIEWS)
-	CHECK_DB=$(FLOW_OUT)/8_final.odb CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(FLOW_OUT)/8_final.spef CHECK_REPORT=$@ \
+	CHECK_DB=$(FLOW_OUT)/8_final.odb CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(VIEWS)/$(TOP)_slow.spef CHECK_REPORT=$(VIEWS)/clock_report.txt \
 	  $(PNR_RUN) flow/checks/clock_report.tcl > $(FLOW_OUT)/logs/clock_report.log 2>&1 \
 	  || { grep '^CLOCK' $(FLOW_OUT)/logs/clock_report.log; tail -5 $(FLOW_OUT)/logs/clock_report.log; exit 1; }
 	grep '^CLOCK' $(FLOW_OUT)/logs/clock_report.log
+endef
 
-views: $(FINAL_DIR)/$(TOP).gds $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP).lef \
-       $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_scan_shift.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/clock_report.txt
+$(VIEWS)/clock_report.txt: $(VIEWS)/$(TOP)_slow.spef flow/checks/clock_report.tcl
+	$(clock_report)
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _scan_shift.sdc) \
+              $(VIEWS)/clock_report.txt
+
+views: $(VIEW_FILES)
 
 .PHONY: cts route eco final views
 
 # TREE AND CELL CHECKS
+# The checks build nothing: each reads what the flow has built, and fails if it is missing.
 CELL_LEFS := $(addprefix --lef $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 CHECK_DEF ?= $(FLOW_OUT)/8_final.def
 SETTING    = $(shell sed -n 's/^set $(1) //p' flow/settings.tcl)
 
-hold-share: $(CHECK_DEF)
+hold-share:
 	cd flow/checks && $(PYTHON) hold_share.py $(CELL_LEFS) --limit $(call SETTING,hold_share_max) $(abspath $(CHECK_DEF))
 
-slvt-share: $(CHECK_DEF)
+slvt-share:
 	cd flow/checks && $(PYTHON) vt_share.py --limit $(call SETTING,slvt_share_max) $(abspath $(CHECK_DEF))
 
-utilization-check: $(CHECK_DEF)
+utilization-check:
 	cd flow/checks && $(PYTHON) utilization.py $(CELL_LEFS) --limit $(call SETTING,utilization_max) $(abspath $(CHECK_DEF))
 
 cell-checks: hold-share slvt-share utilization-check
 
-clock-check: $(VIEWS)/clock_report.txt
+clock-check:
+	$(clock_report)
 
 # Each check must refuse a layout that breaks its target.
 CASES := $(FLOW_OUT)/cases
@@ -303,7 +321,7 @@ OWN_CHECKS     := scan-shift reset-x clock-check hold-share slvt-share utilizati
 signoff:
 	rm -rf $(FLOW_OUT) $(BUILD)/checks $(SIGNOFF_OUT) $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory final > $(SIGNOFF_STATUS)/flow.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/flow.exit
+	$(MAKE) --no-print-directory final views > $(SIGNOFF_STATUS)/flow.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/flow.exit
 	if [ "$$(cat $(SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
 	  $(SIGNOFF) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_STATUS)/signoff.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/signoff.exit; \

@@ -75,7 +75,8 @@ foreach clock {clk_link clk_sb} {
 
   foreach corner {slow fast} {
     line "$clock, $corner corner (ps)"
-    line [format "%-16s %6s %9s %9s %9s %9s %9s" group sinks "early min" "mid min" "mid mean" "mid max" "late max"]
+    line [format "%-16s %6s %9s %9s %9s %9s %9s %9s" group sinks "early min" "mid min" "mid mean" "mid max" "late max" \
+      "mid skew"]
     set all_mid {}
     set all_late {}
     dict for {group pins} $groups {
@@ -97,9 +98,10 @@ foreach clock {clk_link clk_sb} {
       if {![llength $mid]} continue
       lappend all_mid {*}$mid
       lappend all_late {*}$late
-      line [format "%-16s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $group [llength $pins] [tcl::mathfunc::min {*}$early] \
-        [tcl::mathfunc::min {*}$mid] [expr {[tcl::mathop::+ {*}$mid] / [llength $mid]}] \
-        [tcl::mathfunc::max {*}$mid] [tcl::mathfunc::max {*}$late]]
+      set low [tcl::mathfunc::min {*}$mid]
+      set high [tcl::mathfunc::max {*}$mid]
+      line [format "%-16s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $group [llength $pins] [tcl::mathfunc::min {*}$early] \
+        $low [expr {[tcl::mathop::+ {*}$mid] / [llength $mid]}] $high [tcl::mathfunc::max {*}$late] [expr {$high - $low}]]
     }
     if {![llength $all_mid]} continue
     # Insertion and skew are read midway between the early and the late arrival, where the derates cancel.

@@ -8,6 +8,17 @@ set views $out/views
 read_db $out/8_final.odb
 set ::clock_tree_built 1
 
+# Each view says where it comes from.
+proc stamp_view {path first_line} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set channel [open $path w]
+  regsub -all -line {^(/\* |# )generated-by: [^\n]*\n} $text {} text
+  puts -nonewline $channel "$first_line\n$text"
+  close $channel
+}
+
 # SDC BY MODE
 # The mode's constraints are written as the timer holds them behind the tree, port references resolved.
 if {[info exists ::env(VIEW_MODE)]} {
@@ -15,6 +26,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   read_sdc $flow_dir/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc $views/d2d_adapter_$mode.sdc
+  stamp_view $views/d2d_adapter_$mode.sdc "# Written by make views (flow/scripts/views.tcl) for the $mode mode."
   exit
 }
 
@@ -31,12 +43,15 @@ foreach line [split $text \n] {
 close $channel
 read_sdc $views/func_${corner}_nodrive.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/8_final.spef
+read_spef $views/d2d_adapter_$corner.spef
 
 # TIMING MODEL
 write_timing_model -corner $corner -library_name d2d_adapter_$corner $views/d2d_adapter_$corner.lib
+stamp_view $views/d2d_adapter_$corner.lib \
+  "/* Written by make views (flow/scripts/views.tcl) from the routed database at the $corner corner. */"
 
 # ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/d2d_adapter.lef
+  stamp_view $views/d2d_adapter.lef "# Written by make views (flow/scripts/views.tcl) from the routed database."
 }
