@@ -10,6 +10,7 @@ PYTHON     ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/cases/faults.mk
 
 .PHONY: help lint check check-function check-early signoff
 

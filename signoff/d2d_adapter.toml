@@ -100,3 +100,54 @@ reason = "reserved bits of completions and sideband messages, which the specific
 what = "unread_input"
 names = ["fdi0_lp_cfg[12]", "fdi0_lp_cfg[13]", "fdi0_lp_cfg[14]", "fdi0_lp_cfg[15]", "fdi0_lp_cfg[16]", "fdi0_lp_cfg[17]", "fdi0_lp_cfg[18]", "fdi0_lp_cfg[19]", "sb_rx_data[9]", "sb_rx_data[10]", "sb_rx_data[11]", "sb_rx_data[12]", "sb_rx_data[13]", "sb_rx_data[14]", "sb_rx_data[15]", "sb_rx_data[16]", "sb_rx_data[17]", "sb_rx_data[18]", "sb_rx_data[19]", "sb_rx_data[20]", "sb_rx_data[21]", "sb_rx_data[22]", "sb_rx_data[23]", "sb_rx_data[24]", "sb_rx_data[25]", "sb_rx_data[26]", "sb_rx_data[27]", "sb_rx_data[28]", "sb_rx_data[29]", "sb_rx_data[30]", "sb_rx_data[31]"]
 reason = "reserved bits of configuration requests and sideband messages, which the specification ignores; registers are at most 16 bits wide"
+
+# FAULTS
+# Each own check refuses a damaged copy of the file that it reads. The damage is a make target under
+# tests/cases, run on the copy.
+[[fault]]
+name = "scan_enable_lost"
+build = "make plant-scan-enable"
+command = "make scan-shift SCAN_NETLIST=build/flow/8_final.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/8_final.v"]
+
+[[fault]]
+name = "reset_lost"
+build = "make plant-reset-lost"
+command = "make reset-x"
+says = "RESET X FAIL unknown outputs"
+
+[[fault]]
+name = "late_macro_clock"
+build = "make plant-late-macro"
+command = "make clock-check"
+says = "CLOCK FAIL clk_link insertion"
+needs = ["build/flow/8_final.odb", "build/flow/views/d2d_adapter_slow.spef"]
+
+[[fault]]
+name = "hold_cells_over_share"
+build = "make plant-hold-cells"
+command = "make hold-share"
+says = "HOLD FAIL the hold cells exceed their share"
+needs = ["build/flow/8_final.def"]
+
+[[fault]]
+name = "slvt_cells_over_share"
+build = "make plant-slvt-cells"
+command = "make slvt-share"
+says = "VT FAIL the SLVT cells exceed their share"
+needs = ["build/flow/8_final.def"]
+
+[[fault]]
+name = "utilization_over_limit"
+build = "make plant-utilization"
+command = "make utilization-check"
+says = "UTILIZATION FAIL the placed cells exceed the limit"
+needs = ["build/flow/8_final.def"]
+
+[[fault]]
+name = "floorplan_broken"
+build = "make plant-floorplan"
+command = "make floorplan-check"
+says = "FLOORPLAN FAIL"
+needs = ["build/flow/3_place.def"]
