@@ -235,7 +235,7 @@ $(VIEWS)/$(TOP)_fast.lib: $(VIEWS)/$(TOP)_fast.spef flow/scripts/views.tcl $(FUN
 	VIEW_CORNER=fast $(FLOW_ENV) $(PNR_RUN) flow/scripts/views.tcl > $(FLOW_OUT)/logs/views_fast.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/logs/views_fast.log; exit 1; }
 
-$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_scan_shift.sdc &: $(FLOW_OUT)/8_final.odb $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_scan_shift.sdc &: $(FLOW_OUT)/8_final.odb flow/scripts/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(VIEWS)
 	for mode in func scan_shift; do \
 	  VIEW_CORNER=slow VIEW_MODE=$$mode $(FLOW_ENV) $(PNR_RUN) flow/scripts/views.tcl > $(FLOW_OUT)/logs/views_$$mode.log 2>&1 \
@@ -341,3 +341,12 @@ congestion-picture: $(CONGESTION_DEF)
 	  PICTURE_REPORT=$(FLOW_OUT)/reports/picture_congestion.rpt \
 	  openroad -no_init -exit -threads $(THREADS) flow/scripts/congestion_picture.tcl > $(FLOW_OUT)/logs/congestion_picture.log 2>&1
 	test -s $(FLOW_OUT)/congestion.png
+
+# COMMITTED VIEWS
+# The abstract and the timing models are kept in views/ as make views wrote them; the sign-off command's rebuilt
+# check proves them equal to each new build.
+committed-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+	mkdir -p views
+	cp $^ views/
+
+.PHONY: committed-views

@@ -101,6 +101,20 @@ what = "unread_input"
 names = ["fdi0_lp_cfg[12]", "fdi0_lp_cfg[13]", "fdi0_lp_cfg[14]", "fdi0_lp_cfg[15]", "fdi0_lp_cfg[16]", "fdi0_lp_cfg[17]", "fdi0_lp_cfg[18]", "fdi0_lp_cfg[19]", "sb_rx_data[9]", "sb_rx_data[10]", "sb_rx_data[11]", "sb_rx_data[12]", "sb_rx_data[13]", "sb_rx_data[14]", "sb_rx_data[15]", "sb_rx_data[16]", "sb_rx_data[17]", "sb_rx_data[18]", "sb_rx_data[19]", "sb_rx_data[20]", "sb_rx_data[21]", "sb_rx_data[22]", "sb_rx_data[23]", "sb_rx_data[24]", "sb_rx_data[25]", "sb_rx_data[26]", "sb_rx_data[27]", "sb_rx_data[28]", "sb_rx_data[29]", "sb_rx_data[30]", "sb_rx_data[31]"]
 reason = "reserved bits of configuration requests and sideband messages, which the specification ignores; registers are at most 16 bits wide"
 
+# HAND-OFF VIEWS
+# make views writes them and make committed-views copies them into views/.
+[[rebuilt]]
+committed = "views/d2d_adapter.lef"
+built = "build/flow/views/d2d_adapter.lef"
+
+[[rebuilt]]
+committed = "views/d2d_adapter_slow.lib"
+built = "build/flow/views/d2d_adapter_slow.lib"
+
+[[rebuilt]]
+committed = "views/d2d_adapter_fast.lib"
+built = "build/flow/views/d2d_adapter_fast.lib"
+
 # FAULTS
 # Each own check refuses a damaged copy of the file that it reads. The damage is a make target under
 # tests/cases, run on the copy.
