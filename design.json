@@ -87,7 +87,8 @@
       "+test=config",
       "+test=pause",
       "+test=stacks",
-      "+test=retry_cex"
+      "+test=retry_cex",
+      "+test=tx_figure"
     ]
   },
   "spec": "doc/interface.rst",

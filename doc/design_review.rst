@@ -9,7 +9,9 @@ pins that followed the first whole sign-off, with the requirements, the
 plan and the change alone. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Test names are runs of
 the top-level testbench (``+test=NAME``), sign-off checks, or flow runs
-recorded under ``runs/``.
+recorded under ``runs/``. A fault is a deliberate bug in
+``tests/cases/faults/`` that the sign-off command plants in a copy of the
+project, and that the named run must fail.
 
 First round
 -----------
@@ -30,7 +32,7 @@ First round
      - serious
      - Free-running slot pointer; sequence number and stack id stored per
        slot; window arithmetic modulo the sequence space.
-     - ``window_wrap``: both formats, the window filled across 255 to 1 with Acks held, then a Nak across the wrap
+     - ``window_wrap``: both formats, the window filled across 255 to 1 with Acks held, then a Nak across the wrap. Fault ``replay_slot_by_sequence`` fails ``window_wrap``
    * - 2
      - A retrain emptied the replay buffer and reset sequence numbers, so
        accepted flits were lost.
@@ -38,7 +40,7 @@ First round
      - Retrain keeps buffer, pointers and counters and replays every
        unacknowledged flit; format and retry change only at link
        initialization.
-     - ``retrain``: three retrains per format with at least 20 unacknowledged flits; the scoreboard checks exactly-once, in-order delivery
+     - ``retrain``: three retrains per format with at least 20 unacknowledged flits; the scoreboard checks exactly-once, in-order delivery. Fault ``retrain_empties_replay`` fails ``retrain``
    * - 3
      - Transfers at the reset edges: a registered ready stays 1 for a cycle
        after reset asserts, and the configuration channel had no flow
@@ -46,7 +48,7 @@ First round
      - serious
      - Ready outputs forced to 0 by the asserted reset itself;
        configuration channel with flow control both ways.
-     - ``link_reset``, ``sb_reset`` and ``config``: ready sampled 20 ps after each reset asserts, valid held through the edges, an access on every port in the first cycle after each reset
+     - ``link_reset``, ``sb_reset`` and ``config``: ready sampled 20 ps after each reset asserts, valid held through the edges, an access on every port in the first cycle after each reset. Fault ``ready_in_reset`` fails ``link_reset``
    * - 4
      - Multi-beat sideband and configuration messages lose framing when a
        reset cuts one.
@@ -141,7 +143,7 @@ Second round
      - serious
      - 8-bit numbers 1 to 255, at most 127 unacknowledged flits; 68-byte
        coverage corrected to 67 ns.
-     - ``window_wrap``: windows of 64 and 127 flits across the wrap from 255 to 1, at least two wraps each way
+     - ``window_wrap``: windows of 64 and 127 flits across the wrap from 255 to 1, at least two wraps each way. Fault ``sequence_wraps_through_zero`` fails ``window_wrap``
    * - 16
      - Credits on the configuration channel are lost or doubled by a
        ``clk_link`` reset, and configuration can hang.
@@ -153,14 +155,14 @@ Second round
        hole inside the transmitted flit.
      - serious
      - A 256-byte flit is granted only with both halves held.
-     - ``stacks``: a stack pausing between the halves; the partner checks that no gap appears inside a transmitted flit
+     - ``stacks``: a stack pausing between the halves; the partner checks that no gap appears inside a transmitted flit. Fault ``half_flit_grant`` fails ``stacks``, first on the assertion of row 21 and then on the scoreboard
    * - 18
      - The transmit throughput figure counted NOP and replayed flits, so it
        read 1.0 at any real throughput.
      - serious
      - The figure counts only beats filled by first transmissions of
        accepted flits, checked against the flits accepted on FDI.
-     - ``workload``: the transmit figure counts only beats filled by first transmissions, checked against the flits accepted on FDI
+     - ``tx_figure``: both formats, with NOP flits, lost flits and replays inside the window, the figure's dwords checked against the dwords accepted on FDI. Fault ``tx_figure_counts_nop`` fails ``tx_figure``
 
 Third round
 -----------

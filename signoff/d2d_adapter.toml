@@ -165,3 +165,28 @@ build = "make plant-floorplan"
 command = "make floorplan-check"
 says = "FLOORPLAN FAIL"
 needs = ["build/flow/3_place.def"]
+
+# Each serious hazard of the design review, planted in the RTL or the bench, fails the bench run that covers it.
+[[fault]]
+patch = "tests/cases/faults/replay_slot_by_sequence.patch"
+fails = "bench:run/test=window_wrap"
+
+[[fault]]
+patch = "tests/cases/faults/retrain_empties_replay.patch"
+fails = "bench:run/test=retrain"
+
+[[fault]]
+patch = "tests/cases/faults/ready_in_reset.patch"
+fails = "bench:run/test=link_reset"
+
+[[fault]]
+patch = "tests/cases/faults/half_flit_grant.patch"
+fails = "bench:run/test=stacks"
+
+[[fault]]
+patch = "tests/cases/faults/sequence_wraps_through_zero.patch"
+fails = "bench:run/test=window_wrap"
+
+[[fault]]
+patch = "tests/cases/faults/tx_figure_counts_nop.patch"
+fails = "bench:run/test=tx_figure"

@@ -15,6 +15,7 @@ module d2d_scoreboard
   longint window_end = 0;
   int     tx_good_dwords [longint];
   int     rx_good_dwords [longint];
+  int     fdi_tx_dwords = 0;       // taken from both stacks inside the window
 
   bit     latency_enable = 1'b0;
   int     tx_latency_worst = 0;
@@ -138,9 +139,22 @@ module d2d_scoreboard
   function automatic void start_window(longint start, longint stop);
     tx_good_dwords.delete();
     rx_good_dwords.delete();
+    fdi_tx_dwords = 0;
     window_start = start;
     window_end   = stop;
     measure      = 1'b1;
+  endfunction
+
+  function automatic void fdi_taken(bit fmt256, logic [1:0] slot, longint cycle);
+    if (!in_window(cycle)) return;
+    if (fmt256) fdi_tx_dwords += 32;
+    else        fdi_tx_dwords += 17 * (slot[0] + slot[1]);
+  endfunction
+
+  function automatic int tx_window_dwords();
+    int dwords = 0;
+    foreach (tx_good_dwords[cycle]) dwords += tx_good_dwords[cycle];
+    return dwords;
   endfunction
 
   function automatic real tx_beats_per_cycle();

@@ -264,6 +264,14 @@ module d2d_tb;
     if (checks_on && !rst_sb_n && sb_rx_ready) fail("sb_rx_ready still 1 just after rst_sb_n asserted");
   end
 
+  // FDI TRANSMIT COUNT
+  // Beats taken on FDI are counted here from the ports, apart from the stack
+  // models and the partner, to check the transmit figure against them.
+  always @(posedge clk_link) begin
+    if (fdi0_lp_valid && fdi0_pl_trdy) u_scoreboard.fdi_taken(negotiated_params.fmt256, fdi0_lp_slot, cycle);
+    if (fdi1_lp_valid && fdi1_pl_trdy) u_scoreboard.fdi_taken(negotiated_params.fmt256, fdi1_lp_slot, cycle);
+  end
+
   // READY AFTER RELEASE
   // Edges are counted as a flop with the pin on its asynchronous reset would
   // count them. A ready that rises on edge N is read at the falling edge after
@@ -543,6 +551,7 @@ module d2d_tb;
       "pause":         test_pause();
       "stacks":        test_stacks();
       "retry_cex":     test_retry_cex();
+      "tx_figure":     test_tx_figure();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

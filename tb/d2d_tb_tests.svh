@@ -35,6 +35,63 @@ task automatic test_workload();
   $display("FIGURE cycles %0d", cycle - start);
 endtask
 
+// TRANSMIT FIGURE AGAINST FDI
+// The stacks offer less than the RDI rate, so NOP flits fill the rest of the
+// window, and a lost flit and a Nak of received flits bring replays.
+task automatic figure_against_fdi(bit fmt256);
+  int     length = 2000;
+  int     duplicates;
+  int     figure;
+  int     taken;
+  longint start;
+  bring_up(fmt256 ? CAP_256_ONLY : CAP_68_ONLY, CAP_BOTH);
+  u_partner.replay_allowed = 1'b1;
+  u_stack0.gap_percent = 80;
+  u_stack1.gap_percent = 80;
+  traffic(1'b1);
+  tick(200);
+  start = cycle + 1;
+  u_scoreboard.start_window(start, start + length);
+  duplicates = u_partner.duplicates_seen;
+
+  // The last error comes over 1000 cycles before the window closes, so no replay is pending at its end
+  for (int round = 0; round < 2; round++) begin
+    tick(150);
+    u_partner.corrupt_rx = 1;
+    tick(150);
+    u_partner.frozen_ack = u_partner.ack_number;
+    u_partner.hold_acks  = 1'b1;
+    tick(40);
+    u_partner.nak_frozen = 1'b1;
+    tick(60);
+    u_partner.hold_acks = 1'b0;
+    tick(150);
+  end
+  tick(int'(start + length + 40 - cycle));
+  u_scoreboard.measure = 1'b0;
+
+  // Flits in flight at the window's edges are counted on one side only. T0
+  // and T1 hold at most five beats of each stack (34 dwords each) and T2 to
+  // T5 one transmit cycle each (a beat and a 16-dword leftover at most), so
+  // the two counts differ by no more than 10 x 34 + 4 x 48 = 532 dwords.
+  figure = u_scoreboard.tx_window_dwords();
+  taken  = u_scoreboard.fdi_tx_dwords;
+  $display("%0d-byte flits: %0d dwords taken on FDI and %0d counted by the transmit figure in %0d cycles, %0d replayed flits",
+           fmt256 ? 256 : 68, taken, figure, length, u_partner.duplicates_seen - duplicates);
+  if (u_partner.duplicates_seen == duplicates) fail("no replayed flit inside the figure window");
+  if (taken > 28 * length) fail("figure window holds too few NOP flits");
+  if (figure > taken + 532 || taken > figure + 532)
+    fail($sformatf("transmit figure counted %0d dwords in its window, but the stacks had %0d taken on FDI (%0d-byte flits)",
+                   figure, taken, fmt256 ? 256 : 68));
+  drain();
+  take_down();
+endtask
+
+task automatic test_tx_figure();
+  figure_against_fdi(1'b0);
+  figure_against_fdi(1'b1);
+endtask
+
 // LATENCY
 task automatic measure_latency(bit fmt256, int flits);
   bring_up(fmt256 ? CAP_256_ONLY : CAP_68_ONLY, CAP_BOTH);
