@@ -87,8 +87,7 @@
       "+test=config",
       "+test=pause",
       "+test=stacks",
-      "+test=retry_cex",
-      "+test=tx_figure"
+      "+test=retry_cex"
     ]
   },
   "spec": "doc/interface.rst",

@@ -162,7 +162,7 @@ Second round
      - serious
      - The figure counts only beats filled by first transmissions of
        accepted flits, checked against the flits accepted on FDI.
-     - ``tx_figure``: both formats, with NOP flits, lost flits and replays inside the window, the figure's dwords checked against the dwords accepted on FDI. Fault ``tx_figure_counts_nop`` fails ``tx_figure``
+     - ``crc_replay``, last part: both formats, with NOP flits, lost flits and replays inside the window, the figure's dwords checked against the dwords accepted on FDI. Fault ``tx_figure_counts_nop`` fails ``crc_replay``
 
 Third round
 -----------

@@ -551,7 +551,6 @@ module d2d_tb;
       "pause":         test_pause();
       "stacks":        test_stacks();
       "retry_cex":     test_retry_cex();
-      "tx_figure":     test_tx_figure();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

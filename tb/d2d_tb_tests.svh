@@ -46,6 +46,8 @@ task automatic figure_against_fdi(bit fmt256);
   longint start;
   bring_up(fmt256 ? CAP_256_ONLY : CAP_68_ONLY, CAP_BOTH);
   u_partner.replay_allowed = 1'b1;
+  u_stack0.saturate = 1'b0;
+  u_stack1.saturate = 1'b0;
   u_stack0.gap_percent = 80;
   u_stack1.gap_percent = 80;
   traffic(1'b1);
@@ -85,11 +87,6 @@ task automatic figure_against_fdi(bit fmt256);
                    figure, taken, fmt256 ? 256 : 68));
   drain();
   take_down();
-endtask
-
-task automatic test_tx_figure();
-  figure_against_fdi(1'b0);
-  figure_against_fdi(1'b1);
 endtask
 
 // LATENCY
@@ -295,6 +292,11 @@ task automatic test_crc_replay();
   traffic(1'b1);
   tick(200);
   drain();
+  take_down();
+
+  // The transmit figure against FDI, with replays and NOP flits in its window
+  figure_against_fdi(1'b0);
+  figure_against_fdi(1'b1);
 endtask
 
 // REPLAY WINDOW AND SEQUENCE WRAP
