@@ -308,6 +308,40 @@ check-cases: $(FLOW_OUT)/5_cts.odb $(CHECK_DEF)
 
 .PHONY: hold-share slvt-share utilization-check cell-checks clock-check check-cases
 
+# VIEW CHECK
+# The hand-off views are held to the routed database that they were written from. VIEW_CHECK_FLOW points the check
+# at another build's flow folder, VIEW_CHECK_VIEWS at another copy of its views.
+VIEW_CHECK_FLOW  ?= $(FLOW_OUT)
+VIEW_CHECK_VIEWS ?= $(VIEW_CHECK_FLOW)/views
+VIEW_CHECK_OUT   ?= $(BUILD)/checks/view_check
+
+view-check:
+	rm -rf $(VIEW_CHECK_OUT) && mkdir -p $(VIEW_CHECK_OUT)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner CHECK_DB=$(VIEW_CHECK_FLOW)/8_final.odb CHECK_VIEWS=$(VIEW_CHECK_VIEWS) \
+	    CHECK_OUT=$(VIEW_CHECK_OUT)/routed_$$corner.txt $(PNR_RUN) flow/checks/view_check.tcl \
+	    > $(VIEW_CHECK_OUT)/routed_$$corner.log 2>&1 || tail -3 $(VIEW_CHECK_OUT)/routed_$$corner.log; \
+	done
+	$(PYTHON) flow/checks/view_check.py --views $(VIEW_CHECK_VIEWS) --def $(VIEW_CHECK_FLOW)/final/$(TOP).def \
+	  --routed $(VIEW_CHECK_OUT) > $(VIEW_CHECK_OUT)/view_check.txt; status=$$?; \
+	  cat $(VIEW_CHECK_OUT)/view_check.txt; exit $$status
+
+# The check must refuse views with one raised setup arc and one pin on the wrong edge.
+VIEW_CASE := $(BUILD)/checks/view_check_case
+
+view-check-case:
+	rm -rf $(VIEW_CASE) && mkdir -p $(VIEW_CASE)
+	$(PYTHON) tests/cases/view_check/make_bad.py $(VIEW_CHECK_VIEWS) $(VIEW_CASE)/views $(VIEW_CASE)/expected.txt
+	if $(MAKE) --no-print-directory view-check VIEW_CHECK_FLOW=$(VIEW_CHECK_FLOW) VIEW_CHECK_VIEWS=$(VIEW_CASE)/views \
+	     VIEW_CHECK_OUT=$(VIEW_CASE)/check > $(VIEW_CASE)/check.log 2>&1; then \
+	  echo "CASE the view check passed damaged views"; exit 1; fi
+	grep -E '^VIEW (TIMING .* FAIL$$|FAIL|CHECK)' $(VIEW_CASE)/check.log
+	while read -r pattern; do \
+	  grep -Eq "$$pattern" $(VIEW_CASE)/check.log || { echo "CASE no line matches $$pattern"; exit 1; }; \
+	done < $(VIEW_CASE)/expected.txt
+
+.PHONY: view-check view-check-case
+
 # SIGN-OFF
 # The flow's and the checks' folders are emptied first, so the build goes to GDS, ECO included, from the sources
 # alone. The sign-off command and every own check then run even after one of them fails, and the summary gives the
@@ -316,7 +350,7 @@ check-cases: $(FLOW_OUT)/5_cts.odb $(CHECK_DEF)
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS   ?=
 SIGNOFF_STATUS := $(BUILD)/signoff/$(TOP)_steps
-OWN_CHECKS     := scan-shift reset-x clock-check hold-share slvt-share utilization-check
+OWN_CHECKS     := scan-shift reset-x clock-check hold-share slvt-share utilization-check view-check
 
 signoff:
 	rm -rf $(FLOW_OUT) $(BUILD)/checks $(SIGNOFF_OUT) $(SIGNOFF_STATUS)

@@ -189,4 +189,14 @@ fails = "bench:run/test=window_wrap"
 
 [[fault]]
 patch = "tests/cases/faults/tx_figure_counts_nop.patch"
-fails = "bench:run/test=tx_figure"
+fails = "bench:run/test=crc_replay"
+
+# The view check refuses a slow model with one raised setup arc and an abstract with one pin on the wrong edge.
+[[fault]]
+name = "view_arc_raised"
+build = "make plant-view-arc"
+command = "make view-check"
+says = "VIEW CHECK FAIL with 4 faults"
+needs = ["build/flow/8_final.odb", "build/flow/final/d2d_adapter.def", "build/flow/views/d2d_adapter_slow.lib",
+         "build/flow/views/d2d_adapter_fast.lib", "build/flow/views/d2d_adapter_slow.spef",
+         "build/flow/views/d2d_adapter_fast.spef"]

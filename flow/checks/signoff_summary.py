@@ -74,8 +74,8 @@ else:
 
 # OWN CHECKS
 # Each passes only with exit 0 and its own PASS line, so a check that did not run or stopped early fails.
-pass_line = re.compile(r"^(SCAN SHIFT|RESET X|CLOCK|HOLD|VT|UTILIZATION) PASS")
-verdict_line = re.compile(r"^(SCAN \d+ scan flops|SCAN SHIFT|SCAN FAIL|RESET X (PASS|FAIL|in |after )|CLOCK |HOLD |VT |UTILIZATION )")
+pass_line = re.compile(r"^(SCAN SHIFT|RESET X|CLOCK|HOLD|VT|UTILIZATION|VIEW CHECK) PASS")
+verdict_line = re.compile(r"^(SCAN \d+ scan flops|SCAN SHIFT|SCAN FAIL|RESET X (PASS|FAIL|in |after )|CLOCK |HOLD |VT |UTILIZATION |VIEW CHECK )")
 for target in args.checks:
     key = target.replace("-", "_")
     code, lines = step(target)

@@ -4,7 +4,7 @@
 PLANT := $(BUILD)/cases/plant
 
 .PHONY: plant-scan-enable plant-reset-lost plant-late-macro plant-hold-cells plant-slvt-cells plant-utilization \
-        plant-floorplan
+        plant-floorplan plant-view-arc
 
 # One flop keeps its place in the chain but has its scan enable tied low, which only the shift simulation sees.
 plant-scan-enable:
@@ -46,3 +46,10 @@ plant-floorplan:
 	$(PYTHON) tests/cases/floorplan_check/make_bad.py $(FLOW_OUT)/3_place.def flow/settings.tcl $(PLANT)/bad.def \
 	  $(PLANT)/settings.tcl
 	cp $(PLANT)/bad.def $(FLOW_OUT)/3_place.def
+
+# One setup arc of the worst receive pin 20 ps high in the slow model, and one transmit pin on the north edge of the
+# abstract.
+plant-view-arc:
+	rm -rf $(PLANT) && mkdir -p $(PLANT)
+	$(PYTHON) tests/cases/view_check/make_bad.py $(VIEWS) $(PLANT)/views $(PLANT)/view_expected.txt
+	cp $(PLANT)/views/$(TOP)_slow.lib $(PLANT)/views/$(TOP).lef $(VIEWS)/
