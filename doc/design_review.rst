@@ -96,7 +96,7 @@ First round
        macro, against 2.5 mW assumed.
      - serious
      - ``wclk`` and ``rclk`` gated; grid sized for the Liberty figure.
-     - Sign-off power and IR drop on the workload (run 13): power 128.5 mW, of which 39.3 mW in the macros; IR drop 2.90% against 3%, passes (3.68% in run 8, before the denser M8/M9 mesh)
+     - Sign-off power and IR drop on the workload (run 13, estimates on the macros' typical-only view): power 128.5 mW, of which 39.3 mW in the macros; IR drop 2.90% against 3%, passes (3.68% in run 8, before the denser M8/M9 mesh)
    * - 11
      - Macros clocked early at the slow corner are barely early at the fast
        one, so their 50 ps hold fails on 2,304 inputs.

@@ -24,7 +24,7 @@ stage that swaps cells to SLVT on the routed database.
      - pass
    * - ir
      - pass
-     - pass, 2.90% (20.3 mV at 128.5 mW)
+     - pass, 2.90% (20.3 mV at 128.5 mW; estimates on the macros' typical-only view)
    * - slack
      - open: setup -18.7 ps at the slow corner on 9 endpoints; hold +6.2 ps
      - pass: setup +22.1 ps at the slow corner, hold +6.2 ps at the fast corner

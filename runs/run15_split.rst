@@ -198,7 +198,8 @@ of the RTL alone (design, bench, coverage, mutants, goals) were not run
 again, since the RTL is run 16's.
 
 All 18 checks that the partial run judged passed, and antenna has no rules
-in the kit. The project's own checks all passed.
+in the kit. The project's own checks all passed. Power and IR drop are
+estimates, since the macros have a typical-only view.
 
 .. code-block:: text
 

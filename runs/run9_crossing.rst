@@ -25,7 +25,8 @@ Changes for run 9
   from 350.7 ps (run 8) to 319.2 ps, skew is 40.6 ps (project's clock
   report on run 9).
 * M8 and M9 straps at 10.8 um. The sign-off's ir check on run 9 reads
-  2.56% of drop (17.9 mV at 128 mW), against 3.68% in run 8.
+  2.56% of drop (17.9 mV at 128 mW), against 3.68% in run 8 (estimates on
+  the macros' typical-only view).
 * repair_design keeps 30% slew and 20% capacitance margin, and the ECO
   repairs setup with 20 ps of margin.
 
