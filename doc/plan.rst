@@ -369,14 +369,17 @@ the split stage's buffers are SLVT. With LVT buffers the slow-corner
 insertion reached 350.7 ps at the port registers (run 8). The ECO keeps the
 clock routes when it routes the data nets again, since a rerouted branch
 added 17 ps (run 16). The SLVT tree gives 343.2 ps of insertion and
-66.7 ps of skew in run 17, and SLVT cells are 2.71% of the cells.
+66.7 ps of skew in run 17 with the router's extraction, and 336.0 ps and
+60.3 ps with sign-off's parasitics, which the clock report reads from
+run 19 on. SLVT cells are 2.71% of the cells.
 
 The power grid runs from M1 rails through sparse middle-layer straps to an
 M8/M9 mesh. Static IR drop must stay within 3% on each rail. M8 and M9
 carry no signals, so their straps stand at 10.8 um, half the pitch of the
 M7 straps. At the M7 pitch the drop reached 3.68% in the north rows (run
 8), which lay 17 um from the nearest M8 strap; at 10.8 um it is 2.85%
-(run 17, 128.6 mW at the workload's activity).
+(run 17, 128.6 mW at the workload's activity). Both figures are estimates,
+because the macros' power comes from their typical-only Liberty view.
 
 Known weaknesses
 ----------------
@@ -404,3 +407,14 @@ the flow's runs or by reading the design, and are open.
   them.
 * The 256-byte transmit latency is 8 cycles, the specification's limit, since
   the FDI pin registers were added. Any further transmit stage breaks it.
+* The router's extraction gives the same resistance as sign-off's but
+  about 15% more capacitance, so the flow's own timing is pessimistic
+  (run 18: setup +11.9 ps and hold +3.7 ps in the flow's final report,
+  against +26.2 ps and +5.9 ps at sign-off). The flow closes with that
+  margin, and the hand-off views and the clock report use sign-off's
+  parasitics instead.
+* The timing models carry the block's derates in their setup and hold
+  checks but not in their clock-to-output arcs, which the top derates
+  itself. The hold check of ``fdi0_lp_cfg_rdy`` reads 5.1 ps above the
+  routed path at the slow corner and 2.6 ps at the fast one, which is
+  pessimistic and not explained (view check, run 19).

@@ -210,3 +210,13 @@ beside this table.
      - 0
      - 20,034
      - Runs 15 to 18: detoured nets split along their routes
+   * - run19 release
+     - 7160795
+     - make signoff --release, SIGNOFF PASS
+     - +26.2 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,034
+     - Run 19: release 1.0
