@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/cases/faults.mk
+include eco/eco.mk
 
 .PHONY: help lint check check-function check-early signoff
 

@@ -523,8 +523,9 @@ Receive rules
 The receiver keeps the expected sequence number (1 after link-up) and a
 flag that says whether it can trust implicit numbers.
 
-* A flit whose CRC fails is dropped. The flag is cleared and, if no Nak is
-  outstanding, a Nak is scheduled.
+* A flit whose CRC fails is dropped and adds 1 to ``CRC_ERRORS``. With
+  retry on, the flag is cleared and, if no Nak is outstanding, a Nak is
+  scheduled. With retry off no Nak is scheduled.
 * Ack and Nak fields are read from every flit whose CRC passes, NOP flits
   included.
 * A payload flit with an explicit header takes the number in its header,
@@ -539,6 +540,58 @@ flag that says whether it can trust implicit numbers.
   but not yet sent may then go out once more with the new Ack number, which
   costs at most one extra replay.
 * Retrain clears the flag.
+
+A 256-byte flit fails its CRC when either half fails. The error is taken
+once, on the first half that fails, and half 0 is judged as it arrives
+rather than with half 1. A flit whose half 0 fails is therefore counted and
+answered even when half 1 never arrives. In 256-byte mode the stream
+restarts at half 0 whenever the RDI state leaves Active (Retrain, LinkError
+or Reset) and when the receiver closes at a link error. A half that was
+waiting for its partner at a restart is then discarded, and the first beat
+after the restart is a half 0. The table gives every case, with retry on
+unless it says otherwise. A count is taken in the cycle after the half that
+fails, and a scheduled Nak goes out in the next header that carries Ack or
+Nak, after the Retrain where there is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - half 0
+     - what follows
+     - ``CRC_ERRORS``
+     - Nak
+   * - fails
+     - half 1, failing or not
+     - 1, for half 0
+     - one, if none is outstanding
+   * - fails
+     - Retrain or another restart before half 1
+     - 1, for half 0
+     - one, if none is outstanding
+   * - fails
+     - anything, with a Nak outstanding
+     - 1, for half 0
+     - none
+   * - fails
+     - anything, with retry off
+     - 1, for half 0
+     - none
+   * - passes
+     - half 1 fails
+     - 1, for half 1
+     - one, if none is outstanding
+   * - passes
+     - Retrain or another restart before half 1
+     - 0
+     - none
+
+The last row loses the flit without a CRC error. Retrain replays it, and
+after any other restart the partner's replay timer does, as for every flit
+that a restart cuts. A Nak that was scheduled for a failed half 0 and is
+still unsent when the link goes down is discarded with the rest of the retry
+state, and the count stays. After a Retrain, the Nak makes the partner
+restart the replay that the Retrain began. That costs at most one extra
+replay, which counts toward ``REPLAY_LIMIT`` like any replay after a Nak.
 
 Implicit numbers count flits, so the link must never lose a flit without a
 CRC error, except across Retrain. These rules were model-checked before the

@@ -1,0 +1,109 @@
+include = "signoff/d2d_adapter.limits.toml"
+design = "build/eco1/src/design.json"
+
+# The constraint audit needs hours on this design's 6,321 ports, so every time-out is six times its default.
+patience = 6
+
+[vars]
+flow = "build/eco1/flow"
+
+[files]
+synth = "$flow/synth/d2d_adapter.v"
+def = "$flow/final/d2d_adapter.def"
+gds = "$flow/final/d2d_adapter.gds"
+
+# FROZEN LAYOUT
+# The ECO starts from the routed release 1.0 database. Only the cells of the changed cone may come and go.
+[frozen]
+start = "build/flow/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the cone of the changed registers in u_rx.u_retry is replaced by the resynthesized one"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/constraints/scan_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_sb_in", "scan_sb_out"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n", "rst_sb_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, released through one synchronizer per domain"
+
+# SCAN PORT BUDGETS
+[[timing.port]]
+name = ["scan_sb_in", "scan_sb_out"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_caps_cdc.request", "u_caps_cdc.acknowledge", "u_params_cdc.request", "u_params_cdc.acknowledge", "u_link_reset_notice.notice", "u_sb.link_reset_ack", "u_sb_alive.source_alive"]
+reason = "request and acknowledge levels of the two handshaked buses, the sticky link-reset notice and its acknowledge, and the sideband-alive level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_caps_cdc.held_data", "u_params_cdc.held_data"]
+to = ["u_caps_cdc.dst_data", "u_params_cdc.dst_data"]
+reason = "buses held stable from before their request rises until the acknowledge returns; the destination loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_link_n", "rst_sb_n"]
+modes = ["scan_shift"]
+reason = "in test mode the reset pins reach the registers through the synchronizers' bypass, so that the tester controls reset directly"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["fdi0_pl_cfg[16]", "fdi0_pl_cfg[17]", "fdi0_pl_cfg[18]", "fdi0_pl_cfg[19]", "fdi0_pl_cfg[28]", "fdi0_pl_cfg[29]", "sb_tx_data[9]", "sb_tx_data[10]", "sb_tx_data[11]", "sb_tx_data[12]", "sb_tx_data[13]", "sb_tx_data[14]", "sb_tx_data[15]", "sb_tx_data[16]", "sb_tx_data[17]", "sb_tx_data[18]", "sb_tx_data[19]", "sb_tx_data[20]", "sb_tx_data[21]", "sb_tx_data[22]", "sb_tx_data[23]", "sb_tx_data[24]", "sb_tx_data[25]", "sb_tx_data[26]", "sb_tx_data[27]", "sb_tx_data[28]", "sb_tx_data[29]", "sb_tx_data[30]", "sb_tx_data[31]"]
+reason = "reserved bits of completions and sideband messages, which the specification gives as 0 in every beat; registers are at most 16 bits wide"
+
+[[allow]]
+what = "unread_input"
+names = ["fdi0_lp_cfg[12]", "fdi0_lp_cfg[13]", "fdi0_lp_cfg[14]", "fdi0_lp_cfg[15]", "fdi0_lp_cfg[16]", "fdi0_lp_cfg[17]", "fdi0_lp_cfg[18]", "fdi0_lp_cfg[19]", "sb_rx_data[9]", "sb_rx_data[10]", "sb_rx_data[11]", "sb_rx_data[12]", "sb_rx_data[13]", "sb_rx_data[14]", "sb_rx_data[15]", "sb_rx_data[16]", "sb_rx_data[17]", "sb_rx_data[18]", "sb_rx_data[19]", "sb_rx_data[20]", "sb_rx_data[21]", "sb_rx_data[22]", "sb_rx_data[23]", "sb_rx_data[24]", "sb_rx_data[25]", "sb_rx_data[26]", "sb_rx_data[27]", "sb_rx_data[28]", "sb_rx_data[29]", "sb_rx_data[30]", "sb_rx_data[31]"]
+reason = "reserved bits of configuration requests and sideband messages, which the specification ignores; registers are at most 16 bits wide"
+
