@@ -263,6 +263,38 @@ What the models leave out
 * Pause flits, flit formats changing at link initialization, link down
   without a link error, and retry switched off are not modelled.
 
+Failed half 0 and a restart
+---------------------------
+
+Since ECO 1.1 a 256-byte flit takes its CRC error on half 0 as soon as half 0
+fails, so a Retrain that cuts off half 1 no longer hides the error. The
+message model works on whole flits and reaches this case without a new rule. A
+corrupted flit is taken whole by ``receive flit``, which schedules the Nak,
+and ``retrain`` can fire before ``send Ack or Nak``. Retrain empties the
+queues and clears the trust flag but keeps the scheduled and outstanding Nak,
+so the Nak goes out after the Retrain and restarts the replay that the Retrain
+began. With the replay limit on, that replay counts toward it. We checked that
+the path is reached by adding, in a copy of the model, an assertion that fails
+when such a Nak arrives during the replay. The shortest trace is five rules: a
+new flit, its corrupted receipt, Retrain, the Nak sent and the Nak received. A
+flit whose half 0 passed and that Retrain cuts is a flit flushed from the
+link, which the model contained from the start. ``make model`` passes
+unchanged, with the state counts in Results.
+
+For this case the models leave out:
+
+* The halves. There is no half 0 or half 1, so the model does not check that
+  the error is taken once, or that half 0 is judged before half 1 arrives.
+* The waiting half register of the receive pipeline and its discard at a
+  restart. A half 0 kept across a restart and paired with the first beat
+  after it would lose or misnumber a flit, and neither model sees it. The
+  reference model tests cover it.
+* Restarts other than Retrain. The link error at the replay limit takes the
+  link down with all retry state, which discards a scheduled Nak as
+  specified. Reset and LinkError from the PHY, retry off and ``CRC_ERRORS``
+  are not modelled.
+* The pipeline model, which has no receiver and no Retrain.
+
 Directed test cases
 -------------------
 
@@ -293,9 +325,12 @@ Reference model
 ``model/d2d_model.py`` follows Interface and registers for the CRC, the flit
 header, 68-byte flits and 256-byte halves, 68-byte packing with its leftover
 rule and NOP fill, the receive aligner with pauses, and the retry transmitter
-and receiver with the rules above. ``RetryLink`` joins two adapters over a
+and receiver with the rules above. The receiver takes a 256-byte flit as two
+halves and judges half 0 on arrival. ``RetryLink`` joins two adapters over a
 fixed-latency link with scripted CRC errors and retrains and records a trace
-of every flit sent and received, for expected results in the testbench.
+of every flit sent and received, for expected results in the testbench. In
+256-byte mode a damaged flit fails in half 0, and a retrain falls between the
+halves of the flit due in its slot.
 ``python3 model/d2d_model.py figures`` prints the link figures, and ``make
 vectors`` writes ``tb/vectors/crc.hex`` (300 known answers for 66-byte and
 126-byte messages) and ``tb/vectors/pack68.hex`` (64-byte payloads, their

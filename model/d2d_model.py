@@ -156,6 +156,11 @@ def halves256(flit):
     return flit[:BEAT_BYTES], flit[BEAT_BYTES:]
 
 
+def corrupted(data):
+    """Copy with bit 0 of byte 2 flipped, so a flit or half fails its CRC."""
+    return data[:2] + bytes([data[2] ^ 1]) + data[3:]
+
+
 def nop_flit(flit_format, nak=False, number=0):
     header = build_header(number, KIND_NAK if nak else KIND_ACK)
     if flit_format == 68:
@@ -331,7 +336,8 @@ class RetryTransmitter:
 
 # RETRY RECEIVER
 class RetryReceiver:
-    def __init__(self):
+    def __init__(self, retry=True):
+        self.retry = retry
         self.expected = 1
         self.last = 0
         self.trust = False
@@ -340,6 +346,7 @@ class RetryReceiver:
         self.nak_out = False
         self.crc_errors = 0
         self.gaps = 0
+        self.waiting = None             # half 0 of a 256-byte flit and its CRC result
 
     def acknak(self):
         nak = self.nak_due
@@ -353,21 +360,31 @@ class RetryReceiver:
             self.nak_out = True
             self.nak_due = True
 
+    def _crc_error(self):
+        self.crc_errors += 1
+        if self.retry:
+            self._error()
+
+    def restart(self):
+        self.waiting = None
+
     def retrain(self):
+        self.restart()
         self.trust = False
         self.previous = None
 
     def receive(self, fields, good):
         """Returns ('deliver', number), ('drop', reason) and the Ack or Nak read, if any."""
         if not good:
-            self.crc_errors += 1
-            self._error()
+            self._crc_error()
             return ("drop", "crc"), None
         acknak = None
         if fields["kind"] in (KIND_ACK, KIND_NAK):
             acknak = (fields["kind"] == KIND_NAK, fields["sequence"])
         if fields["protocol"] == 0:
             return ("drop", "nop"), acknak
+        if not self.retry:
+            return ("deliver", fields["sequence"]), acknak
 
         if fields["kind"] == KIND_EXPLICIT:
             number = fields["sequence"]
@@ -391,13 +408,31 @@ class RetryReceiver:
         self._error()
         return ("drop", "gap"), acknak
 
+    def receive_half(self, half):
+        """Takes one half of a 256-byte flit. Returns None after half 0, else as receive()."""
+        good = check_half256(half)
+        if self.waiting is None:
+            # Take a failed half 0 at once, because a restart can cut off its half 1.
+            self.waiting = (half, good)
+            if not good:
+                self._crc_error()
+            return None
+
+        first, first_good = self.waiting
+        self.waiting = None
+        if not first_good:
+            return ("drop", "crc"), None
+        return self.receive(parse_header(header_of(first)), good)
+
 
 # ONE DIRECTION OF A LINK, FOR EXPECTED TRACES
 class RetryLink:
     """Two adapters joined by a fixed-latency link, one flit per slot each way.
 
     corrupt(direction, slot) says whether the flit sent in that slot is received
-    with a CRC error; retrain_at lists slots at which the link retrains.
+    with a CRC error; retrain_at lists slots at which the link retrains. In
+    256-byte mode a damaged flit fails in half 0, and a retrain falls between
+    the halves of the flit due in its slot.
     """
 
     def __init__(self, flit_format=68, latency=8, replay_timer=64, replay_limit=4,
@@ -419,6 +454,12 @@ class RetryLink:
 
     def step(self, slot):
         if slot in self.retrain_at:
+            for side in range(2):
+                due = self.wire[side][0] if len(self.wire[side]) == self.latency else None
+                if self.flit_format == 256 and due is not None:
+                    flit, damaged, _ = due
+                    first, _ = halves256(flit)
+                    self.rx[1 - side].receive_half(corrupted(first) if damaged else first)
             for side in range(2):
                 self.wire[side].clear()
                 self.tx[side].retrain()
@@ -444,7 +485,12 @@ class RetryLink:
                 continue
             flit, damaged, _ = item
             fields = parse_header(header_of(flit))
-            result, acknak = self.rx[1 - side].receive(fields, not damaged)
+            if self.flit_format == 256:
+                first, second = halves256(flit)
+                self.rx[1 - side].receive_half(corrupted(first) if damaged else first)
+                result, acknak = self.rx[1 - side].receive_half(second)
+            else:
+                result, acknak = self.rx[1 - side].receive(fields, not damaged)
             if result[0] == "deliver":
                 self.delivered[1 - side].append((fields["stack"], payload_of(flit, self.flit_format)))
             self.trace.append((slot, "receive", 1 - side, result))

@@ -282,6 +282,121 @@ class RetryTest(unittest.TestCase):
         self.assertEqual(rx.acknak(), (True, 3))
 
 
+def flit256(number):
+    header = m.build_header(number, m.KIND_EXPLICIT, 0, 1)
+    return m.flit256_from_stack(header, m.known_payload(number, 256))
+
+
+class Flit256ReceiveTest(unittest.TestCase):
+    def receiver(self, retry=True):
+        rx = m.RetryReceiver(retry=retry)
+        first, second = m.halves256(flit256(1))
+        self.assertIsNone(rx.receive_half(first))
+        self.assertEqual(rx.receive_half(second), (("deliver", 1), None))
+        return rx
+
+    def test_half0_fails_then_half1(self):
+        for half1_good in (True, False):
+            rx = self.receiver()
+            first, second = m.halves256(flit256(2))
+            self.assertIsNone(rx.receive_half(m.corrupted(first)))
+            self.assertEqual(rx.crc_errors, 1)
+            self.assertEqual(rx.receive_half(second if half1_good else m.corrupted(second)),
+                             (("drop", "crc"), None))
+            self.assertEqual(rx.crc_errors, 1)
+            self.assertEqual(rx.acknak(), (True, 1))
+            self.assertEqual(rx.acknak(), (False, 1))
+
+    def test_half0_fails_then_restart(self):
+        for restart in ("retrain", "restart"):
+            rx = self.receiver()
+            first, _ = m.halves256(flit256(2))
+            rx.receive_half(m.corrupted(first))
+            getattr(rx, restart)()
+            self.assertEqual(rx.crc_errors, 1, restart)
+            self.assertEqual(rx.acknak(), (True, 1), restart)
+
+            # The replay starts again at half 0.
+            first, second = m.halves256(flit256(2))
+            self.assertIsNone(rx.receive_half(first), restart)
+            self.assertEqual(rx.receive_half(second), (("deliver", 2), None), restart)
+            self.assertEqual(rx.crc_errors, 1, restart)
+
+    def test_half0_fails_with_nak_outstanding(self):
+        for restart in (False, True):
+            rx = self.receiver()
+
+            # Nak for a gap
+            rx.receive(m.parse_header(m.header_of(flit256(5))), True)
+            self.assertEqual(rx.acknak(), (True, 1))
+
+            first, second = m.halves256(flit256(2))
+            rx.receive_half(m.corrupted(first))
+            if restart:
+                rx.retrain()
+            else:
+                rx.receive_half(second)
+            self.assertEqual(rx.crc_errors, 1)
+            self.assertTrue(rx.nak_out)
+            self.assertEqual(rx.acknak(), (False, 1))
+
+    def test_half0_fails_with_retry_off(self):
+        for restart in (False, True):
+            rx = self.receiver(retry=False)
+            first, second = m.halves256(flit256(2))
+            self.assertIsNone(rx.receive_half(m.corrupted(first)))
+            if restart:
+                rx.restart()
+            else:
+                self.assertEqual(rx.receive_half(second), (("drop", "crc"), None))
+            self.assertEqual(rx.crc_errors, 1)
+            self.assertFalse(rx.acknak()[0])
+
+    def test_half1_fails(self):
+        rx = self.receiver()
+        first, second = m.halves256(flit256(2))
+        self.assertIsNone(rx.receive_half(first))
+        self.assertEqual(rx.crc_errors, 0)
+        self.assertEqual(rx.receive_half(m.corrupted(second)), (("drop", "crc"), None))
+        self.assertEqual(rx.crc_errors, 1)
+        self.assertEqual(rx.acknak(), (True, 1))
+
+    def test_half0_passes_then_restart(self):
+        for restart in ("retrain", "restart"):
+            rx = self.receiver()
+            first, _ = m.halves256(flit256(2))
+            self.assertIsNone(rx.receive_half(first))
+            getattr(rx, restart)()
+            self.assertEqual(rx.crc_errors, 0, restart)
+            self.assertEqual(rx.acknak(), (False, 1), restart)
+
+            # The waiting half is gone, so the next beat is a half 0.
+            first, second = m.halves256(flit256(2))
+            self.assertIsNone(rx.receive_half(first), restart)
+            self.assertEqual(rx.receive_half(second), (("deliver", 2), None), restart)
+
+    def test_retrain_cuts_flit(self):
+        # The retrain at slot 8 falls between the halves of the flit sent at slot 4.
+        for damaged, errors, replays in ((True, 1, 1), (False, 0, 0)):
+            def corrupt(side, slot, damaged=damaged):
+                return damaged and (side, slot) == (0, 4)
+
+            link = m.RetryLink(flit_format=256, latency=4, replay_timer=100, retrain_at=[8],
+                               corrupt=corrupt)
+            for index in range(12):
+                link.offer(0, index % 2, m.known_payload(index, 256))
+            run_link(link, 0)
+            expected = [m.delivered256(m.flit256_from_stack(0, m.known_payload(i, 256)))
+                        for i in range(12)]
+            self.assertEqual([payload for _, payload in link.delivered[1]], expected, damaged)
+            self.assertEqual(link.rx[1].crc_errors, errors, damaged)
+            naks = [entry for entry in link.trace
+                    if entry[1] == "send" and entry[2] == 1 and entry[4] == m.KIND_NAK]
+            self.assertEqual(len(naks), errors, damaged)
+            self.assertTrue(all(entry[0] >= 8 for entry in naks), damaged)
+            self.assertEqual(link.tx[0].replays_started, replays, damaged)
+
+
 class VectorTest(unittest.TestCase):
     def test_vectors_current(self):
         with tempfile.TemporaryDirectory() as scratch:
