@@ -4,6 +4,7 @@
 TOP        := d2d_adapter
 BUILD      := build
 SIGNOFF    := signoff run signoff/$(TOP).toml
+ECO_SIGNOFF := signoff run signoff/$(TOP)_eco1.toml
 THREADS    ?= 8
 PYTHON     ?= python3
 

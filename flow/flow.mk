@@ -207,12 +207,14 @@ $(FINAL_DIR)/$(TOP).def: $(FLOW_OUT)/8_final.def
 	cp $< $@
 
 # The macros have no layout and stay empty cells in the stream.
+GDS_STREAM = $(KLAYOUT_PY) flow/scripts/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
+  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+  --gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  --allow-empty '^fake'
+
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/scripts/gds.py
-	$(KLAYOUT_PY) flow/scripts/gds.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
-	  --gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	  --allow-empty '^fake' $< $@
+	$(GDS_STREAM) $< $@
 
 final: $(FINAL_DIR)/$(TOP).gds $(FLOW_OUT)/8_final.spef
 
@@ -343,29 +345,75 @@ view-check-case:
 .PHONY: view-check view-check-case
 
 # SIGN-OFF
-# The flow's and the checks' folders are emptied first, so the build goes to GDS, ECO included, from the sources
-# alone. The sign-off command and every own check then run even after one of them fails, and the summary gives the
-# verdict. The scan check reads the final netlist.
+# The flow's and the checks' folders are emptied first, so the build goes to GDS from the sources alone: release
+# 1.0 with its own ECO stages, then ECO 1.1 on the routed release database. The two configurations are signed off
+# side by side. The sign-off command and every own check then run even after one of them fails, and the summary
+# gives the verdict of each. The scan check reads the final netlist.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
-SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
-SIGNOFF_ARGS   ?=
-SIGNOFF_STATUS := $(BUILD)/signoff/$(TOP)_steps
-OWN_CHECKS     := scan-shift reset-x clock-check hold-share slvt-share utilization-check view-check
+SIGNOFF_OUT        := $(BUILD)/signoff/$(TOP)
+SIGNOFF_ARGS       ?=
+SIGNOFF_STATUS     := $(BUILD)/signoff/$(TOP)_steps
+ECO_SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)_eco1
+ECO_SIGNOFF_STATUS := $(BUILD)/signoff/$(TOP)_eco1_steps
+ECO_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
+OWN_CHECKS         := scan-shift reset-x clock-check hold-share slvt-share utilization-check view-check
+ECO_CHECK_VARS      = FLOW_OUT=$(ECO_FLOW) CHECKS_OUT=$(ECO_DIR)/checks VIEW_CHECK_OUT=$(ECO_DIR)/checks/view_check \
+                      SCAN_NETLIST=$(ECO_FLOW)/8_final.v RESET_NETLIST=$(ECO_FLOW)/synth/$(TOP).v
 
 signoff:
-	rm -rf $(FLOW_OUT) $(BUILD)/checks $(SIGNOFF_OUT) $(SIGNOFF_STATUS)
-	mkdir -p $(SIGNOFF_STATUS)
+	rm -rf $(FLOW_OUT) $(BUILD)/checks $(ECO_DIR) $(SIGNOFF_OUT) $(SIGNOFF_STATUS) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS) $(ECO_SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory final views > $(SIGNOFF_STATUS)/flow.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/flow.exit
+	if [ "$$(cat $(SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
+	  $(MAKE) --no-print-directory eco-synth eco eco-views > $(ECO_SIGNOFF_STATUS)/flow.log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_STATUS)/flow.exit; \
+	else echo "the release flow failed" > $(ECO_SIGNOFF_STATUS)/flow.log; echo 1 > $(ECO_SIGNOFF_STATUS)/flow.exit; fi
 	if [ "$$(cat $(SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
 	  $(SIGNOFF) -j $(SIGNOFF_J) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_STATUS)/signoff.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/signoff.exit; \
+	fi & \
+	if [ "$$(cat $(ECO_SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
+	  $(ECO_SIGNOFF) -j $(SIGNOFF_J) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) > $(ECO_SIGNOFF_STATUS)/signoff.log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_STATUS)/signoff.exit; \
+	fi & \
+	wait
+	if [ "$$(cat $(SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW_OUT)/8_final.v > $(SIGNOFF_STATUS)/$$check.log 2>&1; \
 	    echo $$? > $(SIGNOFF_STATUS)/$$check.exit; \
 	  done; \
 	else tail -20 $(SIGNOFF_STATUS)/flow.log; fi
+	if [ "$$(cat $(ECO_SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(ECO_SIGNOFF_STATUS)/$$check.log 2>&1; \
+	    echo $$? > $(ECO_SIGNOFF_STATUS)/$$check.exit; \
+	  done; \
+	else tail -20 $(ECO_SIGNOFF_STATUS)/flow.log; fi
+	status=0; \
 	$(PYTHON) flow/checks/signoff_summary.py --status $(SIGNOFF_STATUS) --report $(SIGNOFF_OUT)/report.json \
-	  --pending signoff/pending --name $(TOP) $(OWN_CHECKS)
+	  --pending signoff/pending --name $(TOP) $(OWN_CHECKS) || status=1; \
+	$(PYTHON) flow/checks/signoff_summary.py --status $(ECO_SIGNOFF_STATUS) --report $(ECO_SIGNOFF_OUT)/report.json \
+	  --pending signoff/pending --name $(TOP)_eco1 $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# The ECO's part of the above, on a release database that is already built.
+signoff-eco1:
+	rm -rf $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_STATUS)
+	mkdir -p $(ECO_SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory eco-synth eco eco-views > $(ECO_SIGNOFF_STATUS)/flow.log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_STATUS)/flow.exit
+	if [ "$$(cat $(ECO_SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
+	  $(ECO_SIGNOFF) -j $(SIGNOFF_J) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) > $(ECO_SIGNOFF_STATUS)/signoff.log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_STATUS)/signoff.exit; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(ECO_SIGNOFF_STATUS)/$$check.log 2>&1; \
+	    echo $$? > $(ECO_SIGNOFF_STATUS)/$$check.exit; \
+	  done; \
+	else tail -20 $(ECO_SIGNOFF_STATUS)/flow.log; fi
+	$(PYTHON) flow/checks/signoff_summary.py --status $(ECO_SIGNOFF_STATUS) --report $(ECO_SIGNOFF_OUT)/report.json \
+	  --pending signoff/pending --name $(TOP)_eco1 $(OWN_CHECKS)
+
+.PHONY: signoff signoff-eco1
 
 # CONGESTION PICTURE
 CONGESTION_DEF ?= $(FLOW_OUT)/5_cts.def

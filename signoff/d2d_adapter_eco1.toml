@@ -15,7 +15,7 @@ gds = "$flow/final/d2d_adapter.gds"
 # FROZEN LAYOUT
 # The ECO starts from the routed release 1.0 database. Only the cells of the changed cone may come and go.
 [frozen]
-start = "build/flow/8_final.odb"
+start = "build/flow/final/d2d_adapter.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the cone of the changed registers in u_rx.u_retry is replaced by the resynthesized one"
@@ -107,3 +107,132 @@ what = "unread_input"
 names = ["fdi0_lp_cfg[12]", "fdi0_lp_cfg[13]", "fdi0_lp_cfg[14]", "fdi0_lp_cfg[15]", "fdi0_lp_cfg[16]", "fdi0_lp_cfg[17]", "fdi0_lp_cfg[18]", "fdi0_lp_cfg[19]", "sb_rx_data[9]", "sb_rx_data[10]", "sb_rx_data[11]", "sb_rx_data[12]", "sb_rx_data[13]", "sb_rx_data[14]", "sb_rx_data[15]", "sb_rx_data[16]", "sb_rx_data[17]", "sb_rx_data[18]", "sb_rx_data[19]", "sb_rx_data[20]", "sb_rx_data[21]", "sb_rx_data[22]", "sb_rx_data[23]", "sb_rx_data[24]", "sb_rx_data[25]", "sb_rx_data[26]", "sb_rx_data[27]", "sb_rx_data[28]", "sb_rx_data[29]", "sb_rx_data[30]", "sb_rx_data[31]"]
 reason = "reserved bits of configuration requests and sideband messages, which the specification ignores; registers are at most 16 bits wide"
 
+
+# HAND-OFF VIEWS
+# The ECO leaves ports, pins and the port paths as they were, so its views must equal those of release 1.0.
+[[rebuilt]]
+committed = "views/d2d_adapter.lef"
+built = "$flow/views/d2d_adapter.lef"
+
+[[rebuilt]]
+committed = "views/d2d_adapter_slow.lib"
+built = "$flow/views/d2d_adapter_slow.lib"
+
+[[rebuilt]]
+committed = "views/d2d_adapter_fast.lib"
+built = "$flow/views/d2d_adapter_fast.lib"
+
+# ECO TARGETS
+# The change needs the gates of the new error term and the register inputs that it reaches. The run record derives
+# the bounds.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
+# FAULTS
+# Each own check refuses a damaged copy of the ECO's file that it reads, as for release 1.0.
+[[fault]]
+name = "scan_enable_lost"
+build = "make plant-scan-enable FLOW_OUT=build/eco1/flow"
+command = "make scan-shift SCAN_NETLIST=build/eco1/flow/8_final.v CHECKS_OUT=build/eco1/checks"
+says = "SCAN SHIFT FAIL"
+needs = ["build/eco1/flow/8_final.v"]
+
+[[fault]]
+name = "reset_lost"
+build = "make plant-reset-lost FLOW_OUT=build/eco1/flow"
+command = "make reset-x RESET_NETLIST=build/eco1/flow/synth/d2d_adapter.v CHECKS_OUT=build/eco1/checks"
+says = "RESET X FAIL unknown outputs"
+needs = ["build/eco1/flow/synth/d2d_adapter.v"]
+
+[[fault]]
+name = "late_macro_clock"
+build = "make plant-late-macro FLOW_OUT=build/eco1/flow"
+command = "make clock-check FLOW_OUT=build/eco1/flow"
+says = "CLOCK FAIL clk_link insertion"
+needs = ["build/eco1/flow/8_final.odb", "build/eco1/flow/views/d2d_adapter_slow.spef"]
+
+[[fault]]
+name = "hold_cells_over_share"
+build = "make plant-hold-cells FLOW_OUT=build/eco1/flow"
+command = "make hold-share FLOW_OUT=build/eco1/flow"
+says = "HOLD FAIL the hold cells exceed their share"
+needs = ["build/eco1/flow/8_final.def"]
+
+[[fault]]
+name = "slvt_cells_over_share"
+build = "make plant-slvt-cells FLOW_OUT=build/eco1/flow"
+command = "make slvt-share FLOW_OUT=build/eco1/flow"
+says = "VT FAIL the SLVT cells exceed their share"
+needs = ["build/eco1/flow/8_final.def"]
+
+[[fault]]
+name = "utilization_over_limit"
+build = "make plant-utilization FLOW_OUT=build/eco1/flow"
+command = "make utilization-check FLOW_OUT=build/eco1/flow"
+says = "UTILIZATION FAIL the placed cells exceed the limit"
+needs = ["build/eco1/flow/8_final.def"]
+
+# The ECO keeps the release placement, so the floorplan check reads the release's placed design.
+[[fault]]
+name = "floorplan_broken"
+build = "make plant-floorplan"
+command = "make floorplan-check"
+says = "FLOORPLAN FAIL"
+needs = ["build/flow/3_place.def"]
+
+# Each serious hazard of the design review, planted in the released RTL or bench, reaches the patched copy when it
+# is built again, and fails the bench run that covers it.
+[[fault]]
+patch = "tests/cases/faults/replay_slot_by_sequence.patch"
+build = "make eco-copy"
+fails = "bench:run/test=window_wrap"
+
+[[fault]]
+patch = "tests/cases/faults/retrain_empties_replay.patch"
+build = "make eco-copy"
+fails = "bench:run/test=retrain"
+
+[[fault]]
+patch = "tests/cases/faults/ready_in_reset.patch"
+build = "make eco-copy"
+fails = "bench:run/test=link_reset"
+
+[[fault]]
+patch = "tests/cases/faults/half_flit_grant.patch"
+build = "make eco-copy"
+fails = "bench:run/test=stacks"
+
+[[fault]]
+patch = "tests/cases/faults/sequence_wraps_through_zero.patch"
+build = "make eco-copy"
+fails = "bench:run/test=window_wrap"
+
+[[fault]]
+patch = "tests/cases/faults/tx_figure_counts_nop.patch"
+build = "make eco-copy"
+fails = "bench:run/test=crc_replay"
+
+# The copy built without the RTL part of the ECO is release 1.0, on which the new receive cases fail.
+[[fault]]
+patch = "eco/faults/fix_left_out.patch"
+build = "make eco-copy"
+fails = "bench:run/test=crc_replay"
+
+# The view check refuses a slow model with one raised setup arc and an abstract with one pin on the wrong edge.
+[[fault]]
+name = "view_arc_raised"
+build = "make plant-view-arc FLOW_OUT=build/eco1/flow"
+command = "make view-check FLOW_OUT=build/eco1/flow VIEW_CHECK_OUT=build/eco1/checks/view_check"
+says = "VIEW CHECK FAIL with 4 faults"
+needs = ["build/eco1/flow/8_final.odb", "build/eco1/flow/final/d2d_adapter.def", "build/eco1/flow/views/d2d_adapter_slow.lib",
+         "build/eco1/flow/views/d2d_adapter_fast.lib", "build/eco1/flow/views/d2d_adapter_slow.spef",
+         "build/eco1/flow/views/d2d_adapter_fast.spef"]
