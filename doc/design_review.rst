@@ -208,3 +208,79 @@ with a beat in the pin register, retrain, and the first cycle after reset.
        of the 12 bench runs.
      - every bench run but ``latency`` and ``retry_cex``, which never fill
        an input buffer
+
+ECO 1.1
+-------
+
+ECO 1.1 takes the CRC error of a 256-byte flit on the first half that
+fails, so that a failed half 0 is counted and answered even when a restart
+of the stream cuts off its half 1. The change was reviewed with the
+requirements, the plan and the changed receive rule alone. Its cases were
+worked through the receive pipeline cycle by cycle, from the RDI pins to
+``CRC_ERRORS``, the Nak request and the transmitted Nak, and run in a
+scratch testbench with a scripted partner: half 0 failing and then
+Retrain, a Reset or LinkError excursion of the RDI state, a link error or
+link down before half 1, at every offset from 1 to 13 cycles and with
+invalid beats between the halves; both halves failing; a Nak outstanding;
+retry off; half 0 passing and half 1 failing or cut off; and 68-byte mode,
+where the change leaves the logic as it was. The count and the Nak came out
+as the rule states in every case. The rows give what was found around the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - Release 1.0: half 0 of a 256-byte flit fails its CRC and the stream
+       restarts before half 1. The error is neither counted nor answered
+       by a Nak, and the partner's replay timer recovers the flit.
+     - serious
+     - The error is taken on the first half that fails, and half 0 is
+       judged as it arrives (ECO 1.1, in ``retry_rx``).
+     - ``crc_replay``: twelve cases of failed halves in 256-byte mode, with Retrain of 1 and 24 cycles before half 1, a Nak outstanding, and retry off. Fault ``fix_left_out``, the copy built without the RTL part of the ECO, fails ``crc_replay``
+   * - 23
+     - After a restart other than Retrain (the RDI state at Reset or
+       LinkError for a few cycles while the link stays up) the trust flag
+       stays set. A partner whose first payload flit is then implicit has
+       it delivered under the number of the flit that the restart cut.
+       This stands since release 1.0.
+     - moderate
+     - None in the RTL. The transmit rules now state what the adapter's
+       transmitter already does, an explicit header first after every
+       return to Active, and the receive rules say that the receiver relies
+       on it (integration notes, Errata).
+     - PLACEHOLDER_23
+   * - 24
+     - A Nak whose header is formed in the last cycles before the RDI state
+       leaves Active goes out in a beat that the restart cuts, and is not
+       sent again. The review measured the window at 4 to 10 cycles after
+       the failed half reaches the pins. This holds for every Nak since
+       release 1.0.
+     - moderate
+     - None in the RTL. The receive rules state the limit. The replay that
+       Retrain starts, or else the partner's replay timer, recovers the
+       flit.
+     - Not in the bench, which places a Retrain after a given beat but
+       cannot aim it at a cycle of the adapter's transmit pipeline. Shown
+       in the review's scratch run only
+   * - 25
+     - The ECO had no testbench case at first, and every run of the 1.0
+       bench passed on both RTLs.
+     - minor
+     - The twelve cases of row 22.
+     - On the 1.0 RTL ``crc_replay`` fails with ``BENCH FAIL half 0 fails, Retrain before half 1: CRC_ERRORS rose by 0, expected 1``
+   * - 26
+     - At link down, a half that enters the receive pipeline in the cycle
+       in which the FDI status turns Reset is discarded uncounted, and the
+       rule did not say where the cut lies.
+     - minor
+     - The receive rules state it: a failed half counts only if it reaches
+       the sequence check (R4) while the link is up.
+     - Not in the bench, which cannot read the count at that edge. Shown
+       in the review's scratch run only

@@ -310,8 +310,9 @@ budget resolved.
 Errata
 ------
 
-These are open after run 19. Items 1 to 6 bear on how the top is built and
-timed.
+These are open after run 19. Release 1.1 closes item 10 and adds items 16
+and 17, which its review found and which stand since release 1.0. Items 1 to
+6 bear on how the top is built and timed.
 
 .. csv-table::
    :header: item, weakness, workaround
@@ -326,9 +327,11 @@ timed.
    7, "The router still detours some crossing nets. The split stage mends their slew with buffers halfway along, at a cost in wire and power.", "None needed at the top. The figures above include them."
    8, "A corrupted pause flit is not recognized, and the receiver loses flit framing.", "Retrain the link, which restarts the receiver at dword 0."
    9, "Sideband messages carry no round number, so a parameters message sent just before a link down can fail the partner's next round.", "Write ``CTRL.link_enable`` to 0 and back to 1 when ``STATUS.nego_fail`` reads 1."
-   10, "A CRC failure of half 0 of a 256-byte flit, followed by a stream restart before half 1, is neither counted nor answered by a Nak.", "None. The partner's replay timer recovers the flit."
+   10, "Closed in release 1.1. In release 1.0 a CRC failure of half 0 of a 256-byte flit, followed by a stream restart before half 1, was neither counted nor answered by a Nak. ECO 1.1 takes the error on half 0 as it arrives.", "Use release 1.1."
    11, "With retry off, flits in flight at a retrain are lost, as UCIe allows.", "Keep retry advertised in ``CAP``, as it is at reset."
    12, "The testbench cannot vary the synchronizer latency between 2 and 3 cycles.", "None. The crossings check covers their structure."
    13, "The hold check of ``fdi0_lp_cfg_rdy`` in both models lies above the routed path, by 5.1 ps at the slow corner and 2.6 ps at the fast one. The cause is not known.", "A hold miss at this one pin that is smaller than that can be timed with the netlist and the SPEF."
    14, "The models' clock-to-output arcs carry no derate, while their checks do.", "Derate the model instances' cell delays by 5% each way at the top, not their checks."
    15, "Some checks were limited. The kit has no antenna rules. DRC ran on 84 of the die's 420 windows and did not judge 67,718 markers in 14 rules that stock blocks break too. LVS traced metal and vias to the cell pins without device extraction.", "Run the chiplet's own antenna and DRC checks over every copy."
+   16, "Only Retrain clears the receiver's trust flag. After a short Reset or LinkError of the RDI state with the link up, a partner whose first payload flit is implicit has it delivered under the number of the flit that the restart cut.", "Send an explicit header first after every return to Active, as the interface specification requires and as this adapter does, or retrain the link instead."
+   17, "A Nak formed in the last cycles before the RDI state leaves Active is cut with its beat and not sent again.", "None needed. Retrain's replay, or else the partner's replay timer, recovers the flit."

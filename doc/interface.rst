@@ -485,8 +485,9 @@ Transmit rules
 * Each payload flit gets the next sequence number when it is granted, and
   its payload is written to the replay buffer in the same cycle.
 * Payload flits alternate between an explicit header and an Ack or Nak
-  header. The first payload flit after link-up, after Retrain and at the
-  start of a replay is explicit. A flit with an Ack or Nak header has the
+  header. The first payload flit after link-up, after every return of the
+  RDI state to Active (Retrain among them) and at the start of a replay is
+  explicit. A flit with an Ack or Nak header has the
   implicit sequence number one above the payload flit before it.
 * NOP flits carry Ack or Nak. They take no number and do not advance the
   alternation.
@@ -539,7 +540,9 @@ flag that says whether it can trust implicit numbers.
 * An outstanding Nak ends when a flit is delivered. A Nak that is scheduled
   but not yet sent may then go out once more with the new Ack number, which
   costs at most one extra replay.
-* Retrain clears the flag.
+* Retrain clears the flag. Other restarts of the stream leave it set, and
+  the receiver relies on the partner's first payload flit after a return
+  to Active being explicit, as the transmit rules require.
 
 A 256-byte flit fails its CRC when either half fails. The error is taken
 once, on the first half that fails, and half 0 is judged as it arrives
@@ -551,7 +554,7 @@ waiting for its partner at a restart is then discarded, and the first beat
 after the restart is a half 0. The table gives every case, with retry on
 unless it says otherwise. A count is taken in the cycle after the half that
 fails, and a scheduled Nak goes out in the next header that carries Ack or
-Nak, after the Retrain where there is one.
+Nak, after the Retrain where there is one (but see the limits below).
 
 .. list-table::
    :header-rows: 1
@@ -587,11 +590,19 @@ Nak, after the Retrain where there is one.
 
 The last row loses the flit without a CRC error. Retrain replays it, and
 after any other restart the partner's replay timer does, as for every flit
-that a restart cuts. A Nak that was scheduled for a failed half 0 and is
-still unsent when the link goes down is discarded with the rest of the retry
-state, and the count stays. After a Retrain, the Nak makes the partner
-restart the replay that the Retrain began. That costs at most one extra
-replay, which counts toward ``REPLAY_LIMIT`` like any replay after a Nak.
+that a restart cuts. After a Retrain, the Nak makes the partner restart the
+replay that the Retrain began. That costs at most one extra replay, which
+counts toward ``REPLAY_LIMIT`` like any replay after a Nak.
+
+Two limits hold for every Nak, not only for failed halves:
+
+* A Nak whose header is formed in the last cycles before the RDI state
+  leaves Active goes out in a beat that the restart cuts, and it is not
+  sent again. The replay that Retrain starts, or else the partner's replay
+  timer, recovers the flit.
+* At link down the receive pipeline and the retry state are emptied. A
+  failed half counts only if it reaches the sequence check (stage R4) while
+  the link is up, and a scheduled Nak that is still unsent is discarded.
 
 Implicit numbers count flits, so the link must never lose a flit without a
 CRC error, except across Retrain. These rules were model-checked before the

@@ -393,9 +393,18 @@ the flow's runs or by reading the design, and are open.
 * The sideband messages carry no round number. A parameters message sent
   just before a link-down message can be judged in the partner's next
   round, which then fails negotiation and needs ``link_enable`` toggled.
-* If half 0 of a 256-byte flit fails its CRC and the stream restarts
-  before half 1 arrives, that error is neither counted nor answered by a
-  Nak; the partner's replay timer recovers it.
+* In release 1.0, if half 0 of a 256-byte flit failed its CRC and the
+  stream restarted before half 1 arrived, the error was neither counted nor
+  answered by a Nak. ECO 1.1 (release 1.1) takes the error on half 0 as it
+  arrives.
+* Only Retrain clears the receiver's trust flag. After another restart of
+  the stream (a short Reset or LinkError of the RDI state with the link
+  up) the receiver relies on the partner's first payload flit being
+  explicit, as the adapter's own transmitter sends it. A partner that sends
+  an implicit one first has it delivered under the wrong number.
+* A Nak formed in the last cycles before the RDI state leaves Active is cut
+  with its beat and not sent again. Retrain's replay or the partner's
+  replay timer recovers the flit.
 * With retry off, flits in flight at a retrain are lost, as UCIe allows
   without retry.
 * The testbench cannot vary the synchronizer latency between 2 and 3

@@ -1,28 +1,35 @@
-"""Write the edit script that carries the changed registers' fan-in cones from the resynthesized netlist into the
-routed database. A cone stops wherever the database already has a net of the same function, so only the logic
-that the change needs is added."""
+"""Carry the changed registers' fan-in cones from the resynthesized netlist into a netlist of the release: as an
+edit script for the routed database, or as a patched copy of the release's synthesized netlist. A register has
+changed when its next state differs, and a cone stops wherever the release already has a net of the same
+function, so only the logic that the change needs is added."""
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist", help="the resynthesized netlist")
-parser.add_argument("--database", required=True, help="the routed database's netlist")
-parser.add_argument("--register", action="append", required=True, help="a changed register, as named in the netlist")
+parser.add_argument("--database", required=True, help="the release's netlist that the cones go into")
+parser.add_argument("--def", dest="def_file", help="the routed database's DEF, for the places of its cells")
 parser.add_argument("--liberty", action="append", required=True)
-parser.add_argument("--def", dest="def_file", required=True, help="the routed database's DEF, for the places of its cells")
 parser.add_argument("--prefix", default="eco1")
 parser.add_argument("--patterns", type=int, default=4096)
 parser.add_argument("--seed", type=int, default=11)
-parser.add_argument("--tcl", required=True)
+parser.add_argument("--tcl", help="edit script for the routed database")
+parser.add_argument("--verilog", help="patched copy of the database netlist")
+parser.add_argument("--scope", action="append", default=[],
+                    help="instance path whose registers are proved unchanged rather than simulated")
+parser.add_argument("--work", required=True, help="folder for the proofs")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
 # CELL FUNCTIONS
 outputs = {}
 functions = {}
+logic_libraries = []
 for path in args.liberty:
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
@@ -44,6 +51,8 @@ for path in args.liberty:
             match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
             if match and cell and pin:
                 functions[(cell, pin)] = match.group(1)
+                if path not in logic_libraries:
+                    logic_libraries.append(path)
 
 mask = (1 << args.patterns) - 1
 
@@ -63,45 +72,64 @@ def compiled(text):
 evaluators = {key: compiled(text) for key, text in functions.items() if not re.search(r"I?QN?$|IQ", text)}
 
 
-# NETLISTS
-def read_netlist(path):
-    text = open(path).read()
-    body = text[text.index(");") + 2:]
-    if re.search(r"^\s*assign\s", body, re.M):
-        sys.exit(f"CONE FAIL {path} holds assign statements, which this script does not read")
-    ports = set()
-    for kind, rest in re.findall(r"^\s*(input|output|inout)\s+(.*?);", body, re.M):
-        rest = re.sub(r"\[\d+:\d+\]", "", rest)
-        ports.update(name.strip() for name in rest.split(","))
-    names = set()
-    for name in re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\\\S+|\w+)\s*;", body, re.M):
-        names.add(name[1:] if name.startswith("\\") else name)
-    instance = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-    cells = {}
-    driver = {}
-    for master, name, pins in instance.findall(body):
-        if master in ("module", "input", "output", "wire"):
-            continue
-        name = name[1:] if name.startswith("\\") else name
-        connections = {}
-        for pin, net in connection.findall(pins):
-            net = net.strip()
-            connections[pin] = net[1:] if net.startswith("\\") else net
-        cells[name] = (master, connections)
-        for pin, net in connections.items():
-            if pin in outputs.get(master, ()):
-                driver[net] = (name, pin)
-    return ports, names, cells, driver
-
-
-synth_ports, _, synth_cells, synth_driver = read_netlist(args.netlist)
-database_ports, database_names, database_cells, database_driver = read_netlist(args.database)
-
-
 def is_state(master, pin):
     return (master, pin) not in evaluators
 
+
+def is_flop(master):
+    return master.startswith(("DFF", "SDF"))
+
+
+# NETLISTS
+# Nets are kept by name without the escape, and each net's token as written is kept for the patched copy.
+class Netlist:
+    def __init__(self, path):
+        self.text = open(path).read()
+        body_start = self.text.index(");") + 2
+        body = self.text[body_start:]
+        if re.search(r"^\s*assign\s", body, re.M):
+            sys.exit(f"CONE FAIL {path} holds assign statements, which this script does not read")
+        self.ports = set()
+        for kind, rest in re.findall(r"^\s*(input|output|inout)\s+(.*?);", body, re.M):
+            rest = re.sub(r"\[\d+:\d+\]", "", rest)
+            self.ports.update(name.strip() for name in rest.split(","))
+        self.names = set()
+        for name in re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\\\S+|\w+)\s*;", body, re.M):
+            self.names.add(name[1:] if name.startswith("\\") else name)
+        instance = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+        connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+        self.cells = {}
+        self.spans = {}
+        self.tokens = {}
+        self.driver = {}
+        self.loads = {}
+        for match in instance.finditer(body):
+            master, name, pins = match.groups()
+            if master in ("module", "input", "output", "wire"):
+                continue
+            name = name[1:] if name.startswith("\\") else name
+            connections = {}
+            for pin, token in connection.findall(pins):
+                net = token.strip()
+                net = net[1:] if net.startswith("\\") else net
+                connections[pin] = net
+                self.tokens.setdefault(net, token.strip())
+            self.cells[name] = (master, connections)
+            self.spans[name] = (body_start + match.start(), body_start + match.end())
+            for pin, net in connections.items():
+                if pin in outputs.get(master, ()):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def token(self, net):
+        if net in self.tokens:
+            return self.tokens[net]
+        return "\\" + net + " " if re.search(r"[^\w\[\]]", net) else net
+
+
+synth = Netlist(args.netlist)
+database = Netlist(args.database)
 
 # SIMULATION
 # Registers, macro outputs and inputs get the same random patterns in both netlists, by name. A flip-flop's QN is
@@ -111,22 +139,20 @@ leaf_patterns = {}
 
 
 def leaf_value(owner, pin):
-    key = owner
-    value = leaf_patterns.get(key)
+    value = leaf_patterns.get(owner)
     if value is None:
-        value = leaf_patterns[key] = rng.getrandbits(args.patterns)
+        value = leaf_patterns[owner] = rng.getrandbits(args.patterns)
     if pin == "QN":
         return mask ^ value
     if pin in ("Q", None):
         return value
-    pin_key = (owner, pin)
-    if pin_key not in leaf_patterns:
-        leaf_patterns[pin_key] = rng.getrandbits(args.patterns)
-    return leaf_patterns[pin_key]
+    if (owner, pin) not in leaf_patterns:
+        leaf_patterns[(owner, pin)] = rng.getrandbits(args.patterns)
+    return leaf_patterns[(owner, pin)]
 
 
-def simulate(cells, driver, ports, fixed):
-    values = dict(fixed)
+def simulator(netlist):
+    values = {}
 
     def value(net):
         stack = [net]
@@ -143,12 +169,12 @@ def simulate(cells, driver, ports, fixed):
                 values[current] = mask
                 stack.pop()
                 continue
-            if current not in driver:
-                values[current] = leaf_value(current, None) if re.sub(r"\[\d+\]$", "", current) in ports else 0
+            if current not in netlist.driver:
+                values[current] = leaf_value(current, None) if re.sub(r"\[\d+\]$", "", current) in netlist.ports else 0
                 stack.pop()
                 continue
-            name, pin = driver[current]
-            master, connections = cells[name]
+            name, pin = netlist.driver[current]
+            master, connections = netlist.cells[name]
             if is_state(master, pin):
                 values[current] = leaf_value(name, pin)
                 stack.pop()
@@ -165,13 +191,166 @@ def simulate(cells, driver, ports, fixed):
     return value
 
 
-database_value = simulate(database_cells, database_driver, database_ports, {})
+database_value = simulator(database)
+synth_value = simulator(synth)
+
+# CHANGED REGISTERS
+# A register whose next state differs between the two netlists under random patterns has changed. Patterns miss
+# differences that need a rare state (an 8-bit match, say), so every register in the changed scope whose patterns
+# agree is proved unchanged below, or taken as changed. A clock gate whose enable differs would need a change of
+# the clock tree, which this script does not make.
+roots = {}
+scoped = []
+for name, (master, connections) in synth.cells.items():
+    if master.startswith("ICG") and "ENA" in connections:
+        if name in database.cells and synth_value(connections["ENA"]) != database_value(database.cells[name][1]["ENA"]):
+            sys.exit(f"CONE FAIL the enable of clock gate {name} has changed")
+        continue
+    if not is_flop(master) or "D" not in connections:
+        continue
+    if name not in database.cells:
+        sys.exit(f"CONE FAIL register {name} is not in the database")
+    if synth_value(connections["D"]) != database_value(database.cells[name][1]["D"]):
+        roots[name] = connections["D"]
+    elif any(name.startswith(scope) for scope in args.scope):
+        scoped.append(name)
+
+
+# PROOFS
+# Each claim that a net of the new netlist equals one of the database (or its complement) is proved by a SAT
+# miter of the two cones, cut at registers, macros and ports. The cell functions come from Liberty.
+leaf_ports = {}
+
+
+def leaf_port(key):
+    return leaf_ports.setdefault(key, f"leaf_{len(leaf_ports)}")
+
+
+def cone_module(netlist, net, name, invert):
+    wires = {}
+    lines = []
+    used = set()
+    seen_nets = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen_nets:
+            continue
+        seen_nets.add(current)
+        wire = wires.setdefault(current, f"n{len(wires)}")
+        if re.fullmatch(r"1'[bh][01]", current):
+            lines.append(f"  assign {wire} = 1'b{current[-1]};")
+            continue
+        if current not in netlist.driver:
+            if re.sub(r"\[\d+\]$", "", current) in netlist.ports:
+                lines.append(f"  assign {wire} = {leaf_port(('port', current))};")
+                used.add(leaf_port(('port', current)))
+            else:
+                lines.append(f"  assign {wire} = 1'b0;")
+            continue
+        owner, pin = netlist.driver[current]
+        master, connections = netlist.cells[owner]
+        if is_state(master, pin):
+            if pin in ("Q", "QN"):
+                lines.append(f"  assign {wire} = {'~' if pin == 'QN' else ''}{leaf_port(('state', owner))};")
+                used.add(leaf_port(('state', owner)))
+            else:
+                lines.append(f"  assign {wire} = {leaf_port(('pin', owner, pin))};")
+                used.add(leaf_port(('pin', owner, pin)))
+            continue
+        pins = []
+        for other_pin, other_net in connections.items():
+            if other_pin in outputs.get(master, ()) and other_net != current:
+                continue
+            pins.append(f".{other_pin}({wires.setdefault(other_net, f'n{len(wires)}')})")
+            if other_pin not in outputs.get(master, ()):
+                stack.append(other_net)
+        lines.append(f"  {master} c{len(lines)} ({', '.join(pins)});")
+    body = "\n".join(lines)
+    declarations = "\n".join(f"  wire {wire};" for wire in wires.values())
+    return name, declarations, body, f"  assign y = {'~' if invert else ''}{wires[net]};", used
+
+
+def prove(claims):
+    """claims: (synth net, database net, inverted). Returns the set of claims that hold."""
+    held = set()
+    batch = []
+    modules = []
+    for claim in claims:
+        synth_net, database_net, inverted = claim
+        index = len(batch)
+        pair = [cone_module(synth, synth_net, f"new_{index}", False),
+                cone_module(database, database_net, f"old_{index}", inverted)]
+        # Two cones written alike are equal without a proof, as for a register fed straight from another.
+        if pair[0][1:4] == pair[1][1:4] and pair[0][4] == pair[1][4]:
+            held.add(claim)
+            continue
+        batch.append(claim)
+        modules.append(pair)
+    if not batch:
+        return held
+
+    # The miters run in a few processes side by side.
+    os.makedirs(args.work, exist_ok=True)
+    chunks = 6
+    jobs = []
+    for chunk in range(chunks):
+        indices = list(range(chunk, len(batch), chunks))
+        if not indices:
+            continue
+        text = ""
+        for index in indices:
+            pair = modules[index]
+            inputs = "".join(f"input {port}, " for port in sorted(pair[0][4] | pair[1][4]))
+            for name, declarations, body, output, used in pair:
+                text += f"module {name} ({inputs}output y);\n{declarations}\n{body}\n{output}\nendmodule\n"
+        cones = os.path.join(args.work, f"cones_{chunk}.v")
+        with open(cones, "w") as handle:
+            handle.write(text)
+        script = [f"read_liberty -ignore_miss_func -ignore_miss_data_latch {path}" for path in logic_libraries]
+        script.append(f"read_verilog {cones}")
+        for index in indices:
+            script.append(f"log CLAIM {index}")
+            script.append(f"miter -equiv -flatten -make_outputs new_{index} old_{index} miter_{index}")
+            script.append(f"sat -prove trigger 0 miter_{index}")
+        path = os.path.join(args.work, f"prove_{chunk}.ys")
+        with open(path, "w") as handle:
+            handle.write("\n".join(script) + "\n")
+        log = open(os.path.join(args.work, f"prove_{chunk}.log"), "w")
+        jobs.append((subprocess.Popen(["yosys", "-s", path], stdout=log, stderr=subprocess.STDOUT), log, chunk))
+    verdicts = {}
+    for job, log, chunk in jobs:
+        job.wait()
+        log.close()
+        if job.returncode != 0:
+            sys.exit(f"CONE FAIL the proofs did not run, see {args.work}/prove_{chunk}.log")
+        current = None
+        for line in open(os.path.join(args.work, f"prove_{chunk}.log")):
+            match = re.match(r"CLAIM (\d+)", line.strip())
+            if match:
+                current = int(match.group(1))
+            elif current is not None and "SAT proof finished" in line:
+                verdicts[current] = "SUCCESS" in line
+    for index, claim in enumerate(batch):
+        if index not in verdicts:
+            sys.exit(f"CONE FAIL claim {index} has no verdict, see the logs in {args.work}")
+        if verdicts[index]:
+            held.add(claim)
+    return held
+
+
+proved = prove([(synth.cells[name][1]["D"], database.cells[name][1]["D"], False) for name in scoped])
+for name in scoped:
+    if (synth.cells[name][1]["D"], database.cells[name][1]["D"], False) not in proved:
+        roots[name] = synth.cells[name][1]["D"]
+if not roots:
+    sys.exit("CONE FAIL no register has changed")
 
 # Every driven net of the database, by its patterns. Nets of almost constant value match too easily by chance and
 # are left out.
 least = 8
 by_pattern = {}
-for net in database_driver:
+for net in database.driver:
     pattern = database_value(net)
     ones = bin(pattern).count("1")
     if least <= ones <= args.patterns - least:
@@ -181,173 +360,230 @@ for net in database_driver:
 # Of several nets with one function (a register's output and its buffered copies), the cone takes the one whose
 # driver stands nearest the changed register, so that no new wire crosses the die.
 places = {}
-component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
-with open(args.def_file) as handle:
-    text = handle.read()
-start = text.index("COMPONENTS")
-end = text.index("END COMPONENTS")
-for name, x, y in component.findall(text[start:end]):
-    places[name.replace("\\", "")] = (int(x), int(y))
-del text
+if args.def_file:
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+    with open(args.def_file) as handle:
+        text = handle.read()
+    for name, x, y in component.findall(text[text.index("COMPONENTS"):text.index("END COMPONENTS")]):
+        places[name.replace("\\", "")] = (int(x), int(y))
+    del text
 
 
 def nearest(nets, target):
     def distance(net):
-        owner = database_driver[net][0]
-        x, y = places.get(owner, (10 ** 12, 10 ** 12))
+        x, y = places.get(database.driver[net][0], (10 ** 12, 10 ** 12))
         return abs(x - target[0]) + abs(y - target[1])
     return min(nets, key=distance)
 
 
 def named(net):
-    return not re.fullmatch(r"_\d+_", net) and net in database_names
+    return not re.fullmatch(r"_\d+_", net) and net in database.names
 
-
-synth_fixed = {}
-synth_value = simulate(synth_cells, synth_driver, synth_ports, synth_fixed)
 
 # CONES
-roots = {}
-for register in args.register:
-    if register not in synth_cells:
-        sys.exit(f"CONE FAIL register {register} is not in the netlist")
-    roots[register] = synth_cells[register][1]["D"]
-
-cone = []
-seen = set()
-reused = {}
-inverted = {}
-leaves = {}
-constants = set()
-for register, root in roots.items():
-    target = places[register]
-    stack = [root]
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if re.fullmatch(r"1'[bh][01]", net):
-            constants.add(net)
-            continue
-        if named(net):
-            leaves[net] = net
-            continue
-        if net not in synth_driver:
-            if re.sub(r"\[\d+\]$", "", net) not in synth_ports:
-                sys.exit(f"CONE FAIL net {net} has no driver")
-            leaves[net] = net
-            continue
-        name, pin = synth_driver[net]
-        master, connections = synth_cells[name]
-        pattern = synth_value(net)
-        if is_state(master, pin):
-            if name not in database_cells:
-                sys.exit(f"CONE FAIL register {name} is not in the database")
-            if pattern in by_pattern:
+# A cone stops at a net that the patterns match in the database. Each such match is then proved, and a cone is
+# traced again past every match that failed, until all that it uses hold.
+refuted = set()
+verified = set()
+while True:
+    cone = []
+    seen = set()
+    reused = {}
+    inverted = {}
+    leaves = {}
+    constants = set()
+    for register, root in roots.items():
+        target = places.get(register, (0, 0))
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if re.fullmatch(r"1'[bh][01]", net):
+                constants.add(net)
+                continue
+            if net not in synth.driver:
+                if re.sub(r"\[\d+\]$", "", net) not in synth.ports:
+                    sys.exit(f"CONE FAIL net {net} has no driver")
+                leaves[net] = net
+                continue
+            name, pin = synth.driver[net]
+            master, connections = synth.cells[name]
+            pattern = synth_value(net)
+            if pattern in by_pattern and (net, False) not in refuted:
                 reused[net] = nearest(by_pattern[pattern], target)
-            else:
+                continue
+            if is_state(master, pin):
                 leaves[net] = (name, pin)
-            continue
-        if pattern in by_pattern:
-            reused[net] = nearest(by_pattern[pattern], target)
-            continue
-        if mask ^ pattern in by_pattern:
-            inverted[net] = nearest(by_pattern[mask ^ pattern], target)
-            continue
-        cone.append(name)
-        for other_pin, other_net in connections.items():
-            if other_pin not in outputs.get(master, ()):
-                stack.append(other_net)
+                continue
+            if mask ^ pattern in by_pattern and (net, True) not in refuted:
+                inverted[net] = nearest(by_pattern[mask ^ pattern], target)
+                continue
+            cone.append(name)
+            for other_pin, other_net in connections.items():
+                if other_pin not in outputs.get(master, ()):
+                    stack.append(other_net)
+    claims = [(net, source, False) for net, source in reused.items()]
+    claims += [(net, source, True) for net, source in inverted.items()]
+    unproved = [claim for claim in claims if claim not in verified]
+    if not unproved:
+        break
+    held = prove(unproved)
+    verified |= held
+    for claim in unproved:
+        if claim not in held:
+            refuted.add((claim[0], claim[2]))
+    print(f"CONE round: {len(unproved)} matches proved, {len(unproved) - len(held)} of them false")
 
-# EDIT SCRIPT
-# The cone's own nets and gates get new names, since the routed database numbers its own.
+# NEW NAMES
+# The cone's own nets and gates get new names, since the release numbers its own.
 net_names = {}
 
 
-def tcl_name(name):
-    return "{" + name + "}"
-
-
-def net_expression(net):
+def database_net(net):
+    """The database net that stands for a net of the new netlist, or None for a new one."""
     if net in reused:
-        return f"[$block findNet {tcl_name(reused[net])}]"
+        return reused[net]
     if net in leaves:
         leaf = leaves[net]
         if isinstance(leaf, tuple):
-            return f"[[[$block findInst {tcl_name(leaf[0])}] findITerm {leaf[1]}] getNet]"
-        return f"[$block findNet {tcl_name(leaf)}]"
+            return database.cells[leaf[0]][1][leaf[1]]
+        return leaf
+    return None
+
+
+def new_net(net):
     if net in constants:
-        name = f"{args.prefix}_tie_{'high' if net.endswith('1') else 'low'}"
-    else:
-        name = net_names.setdefault(net, f"{args.prefix}_net_{len(net_names)}")
-    return f"[eco_net {name}]"
+        return f"{args.prefix}_tie_{'high' if net.endswith('1') else 'low'}"
+    return net_names.setdefault(net, f"{args.prefix}_net_{len(net_names)}")
 
 
-lines = [
-    "set block [ord::get_db_block]",
-    "set db [ord::get_db]",
-    "set eco_insts {}",
-    "set eco_nets {}",
-    "",
-    "# NETS",
-    "proc eco_net {name} {",
-    "  set block [ord::get_db_block]",
-    "  set net [$block findNet $name]",
-    "  if {$net eq \"NULL\"} {",
-    "    set net [odb::dbNet_create $block $name]",
-    "    lappend ::eco_nets $name",
-    "  }",
-    "  return $net",
-    "}",
-    "",
-    "proc eco_inst {master name} {",
-    "  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]",
-    "  lappend ::eco_insts $name",
-    "  return $inst",
-    "}",
-    "",
-    "# CONSTANTS",
-]
+gates = []
 for net in sorted(constants):
     high = net.endswith("1")
-    name = f"{args.prefix}_tie_{'high' if high else 'low'}"
-    lines.append(f"set inst [eco_inst {'TIEHIx1_ASAP7_75t_L' if high else 'TIELOx1_ASAP7_75t_L'} {name}]")
-    lines.append(f"[$inst findITerm {'H' if high else 'L'}] connect [eco_net {name}]")
-lines.append("")
-
-# A net whose complement stands in the database is made by one inverter there.
-lines.append("# INVERTED NETS")
+    gates.append(("TIEHIx1_ASAP7_75t_L" if high else "TIELOx1_ASAP7_75t_L", new_net(net),
+                  {"H" if high else "L": ("new", new_net(net))}))
 for index, (net, source) in enumerate(sorted(inverted.items())):
-    lines.append(f"set inst [eco_inst INVx1_ASAP7_75t_L {args.prefix}_inverter_{index}]")
-    lines.append(f"[$inst findITerm A] connect [$block findNet {tcl_name(source)}]")
-    lines.append(f"[$inst findITerm Y] connect {net_expression(net)}")
-lines.append("")
-
-lines.append("# GATES")
+    gates.append(("INVx1_ASAP7_75t_L", f"{args.prefix}_inverter_{index}",
+                  {"A": ("old", source), "Y": ("new", new_net(net))}))
 for index, name in enumerate(cone):
-    master, connections = synth_cells[name]
-    lines.append(f"set inst [eco_inst {master} {args.prefix}_cell_{index}]")
+    master, connections = synth.cells[name]
+    pins = {}
     for pin, net in connections.items():
-        lines.append(f"[$inst findITerm {pin}] connect {net_expression(net)}")
-lines.append("")
+        old = database_net(net)
+        pins[pin] = ("old", old) if old is not None else ("new", new_net(net))
+    gates.append((master, f"{args.prefix}_cell_{index}", pins))
 
-# The old D net of each register is cut, and the stage script sweeps the gates that nothing reads any more.
-lines.append("# REGISTERS")
-lines.append("set eco_cut {}")
+registers = {}
 for register, root in roots.items():
-    lines.append(f"set iterm [[$block findInst {tcl_name(register)}] findITerm D]")
-    lines.append("lappend eco_cut [[$iterm getNet] getName]")
-    lines.append("$iterm disconnect")
-    lines.append(f"$iterm connect {net_expression(root)}")
-lines.append("")
+    old = database_net(root)
+    registers[register] = ("old", old) if old is not None else ("new", new_net(root))
 
-with open(args.tcl, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
+# EDIT SCRIPT
+if args.tcl:
+    def tcl_net(kind, net):
+        return f"[$block findNet {{{net}}}]" if kind == "old" else f"[eco_net {net}]"
 
+    lines = [
+        "set block [ord::get_db_block]",
+        "set eco_insts {}",
+        "set eco_nets {}",
+        "",
+        "# NETS",
+        "proc eco_net {name} {",
+        "  set block [ord::get_db_block]",
+        "  set net [$block findNet $name]",
+        "  if {$net eq \"NULL\"} {",
+        "    set net [odb::dbNet_create $block $name]",
+        "    lappend ::eco_nets $name",
+        "  }",
+        "  return $net",
+        "}",
+        "",
+        "# GATES",
+    ]
+    for master, name, pins in gates:
+        lines.append(f"set inst [odb::dbInst_create $block [[ord::get_db] findMaster {master}] {name}]")
+        lines.append(f"lappend eco_insts {name}")
+        for pin, (kind, net) in pins.items():
+            lines.append(f"[$inst findITerm {pin}] connect {tcl_net(kind, net)}")
+    lines.append("")
+    # The old D net of each register is cut, and the stage script sweeps the gates that nothing reads any more.
+    lines.append("# REGISTERS")
+    lines.append("set eco_cut {}")
+    for register, (kind, net) in registers.items():
+        lines.append(f"set iterm [[$block findInst {{{register}}}] findITerm D]")
+        lines.append("lappend eco_cut [[$iterm getNet] getName]")
+        lines.append("$iterm disconnect")
+        lines.append(f"$iterm connect {tcl_net(kind, net)}")
+    with open(args.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+# PATCHED NETLIST
+# The gates that only the old register inputs read are swept here as the stage script does in the database.
+removed = []
+if args.verilog:
+    loads = {net: len(pins) for net, pins in database.loads.items()}
+    for master, name, pins in gates:
+        for pin, (kind, net) in pins.items():
+            if kind == "old" and pin not in outputs.get(master, ()):
+                loads[net] = loads.get(net, 0) + 1
+    for register, (kind, net) in registers.items():
+        if kind == "old":
+            loads[net] = loads.get(net, 0) + 1
+    queue = [database.cells[register][1]["D"] for register in registers]
+    for net in queue:
+        loads[net] -= 1
+    while queue:
+        net = queue.pop()
+        if loads.get(net, 0) > 0 or net not in database.driver:
+            continue
+        if re.sub(r"\[\d+\]$", "", net) in database.ports:
+            continue
+        name, pin = database.driver[net]
+        master, connections = database.cells[name]
+        if is_state(master, pin) or name in removed:
+            continue
+        removed.append(name)
+        for other_pin, other_net in connections.items():
+            if other_pin not in outputs.get(master, ()):
+                loads[other_net] -= 1
+                queue.append(other_net)
+
+    def token(kind, net):
+        return database.token(net) if kind == "old" else net
+
+    edits = []
+    for name in removed:
+        edits.append((database.spans[name], ""))
+    for register, (kind, net) in registers.items():
+        start, end = database.spans[register]
+        text = database.text[start:end]
+        old = re.escape(database.token(database.cells[register][1]["D"]).strip())
+        text, count = re.subn(r"\.D\(\s*" + old + r"\s*\)", f".D({token(kind, net)})", text)
+        if count != 1:
+            sys.exit(f"CONE FAIL the D pin of {register} is not found in the netlist")
+        edits.append(((start, end), text))
+    declarations = "".join(f"  wire {net};\n" for net in sorted(set(net_names.values()) | {new_net(n) for n in constants}))
+    instances = ""
+    for master, name, pins in gates:
+        connections = ", ".join(f".{pin}({token(kind, net)})" for pin, (kind, net) in pins.items())
+        instances += f"  {master} {name} ({connections});\n"
+    first_wire = database.text.index("\n  wire ") + 1
+    end_module = database.text.rindex("endmodule")
+    edits.append(((first_wire, first_wire), declarations))
+    edits.append(((end_module, end_module), instances))
+    text = database.text
+    for (start, end), replacement in sorted(edits, key=lambda edit: edit[0], reverse=True):
+        text = text[:start] + replacement + text[end:]
+    with open(args.verilog, "w") as handle:
+        handle.write(text)
+
+# REPORT
 masters = {}
 for name in cone:
-    masters[synth_cells[name][0]] = masters.get(synth_cells[name][0], 0) + 1
+    masters[synth.cells[name][0]] = masters.get(synth.cells[name][0], 0) + 1
 with open(args.report, "w") as handle:
     handle.write(f"CONE registers {len(roots)}\n")
     handle.write(f"CONE gates {len(cone)}\n")
@@ -355,6 +591,12 @@ with open(args.report, "w") as handle:
     handle.write(f"CONE tie cells {len(constants)}\n")
     handle.write(f"CONE database nets reused {len(reused)}\n")
     handle.write(f"CONE leaves {len(leaves)}\n")
+    handle.write(f"CONE registers proved unchanged {len(scoped) - sum(1 for name in scoped if name in roots)}\n")
+    handle.write(f"CONE matches proved {len(verified)}, refuted {len(refuted)}\n")
+    if args.verilog:
+        handle.write(f"CONE gates removed from the netlist {len(removed)}\n")
+    for register in sorted(roots):
+        handle.write(f"CONE register {register}\n")
     for master in sorted(masters):
         handle.write(f"CONE cell {master} {masters[master]}\n")
     for net, source in sorted(reused.items()):

@@ -14,28 +14,52 @@ eco-copy:
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	$(PYTHON) eco/copy_design.py design.json $(ECO_SRC) $(ECO_SRC)/design.json
 
+# The patched copy is synthesized as the release was, into a folder of its own.
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+
 eco-synth: eco-copy
-	$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO_FLOW) DESIGN_JSON=$(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO_DIR) DESIGN_JSON=$(ECO_SRC)/design.json
 
 # CHANGED CONE
-# The registers whose next state the patch changes. Their fan-in cones are copied from the new synthesis into the
-# routed release database, and the gates that only the old cones used are removed.
-ECO_START     := $(FLOW_OUT)/8_final.odb
-ECO_REGISTERS := u_rx.u_retry.trust$$_DFF_P_ u_rx.u_retry.nak_outstanding$$_DFF_P_ u_rx.u_retry.rx_nak_req$$_DFF_P_ \
-                 u_rx.u_retry.rx_crc_errors[0]$$_DFF_P_ u_rx.u_retry.rx_crc_errors[1]$$_DFF_P_
-ECO_LIBS      := $(SLOW_LIBS) $(subst _LVT_,_SLVT_,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib,$(SLOW_LIBS)))
-ECO_ENV       := ECO_START=$(abspath $(ECO_START)) ECO_OUT=$(abspath $(ECO_FLOW))
+# The registers whose next state the patch changes are found by simulating both netlists. Their fan-in cones are
+# copied from the new synthesis into the routed release database, and into a copy of the release's synthesized
+# netlist, which is the ECO's synthesized netlist: structurally the release's, so that equivalence checks it
+# register by register against the layout. The gates that only the old cones used are removed from both.
+ECO_START := $(FLOW_OUT)/8_final.odb
+ECO_LIBS  := $(SLOW_LIBS) $(subst _LVT_,_SLVT_,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib,$(SLOW_LIBS)))
+ECO_ENV   := ECO_START=$(abspath $(ECO_START)) ECO_OUT=$(abspath $(ECO_FLOW))
+ECO_FLOW_ENV := FLOW_OUT=$(abspath $(ECO_FLOW)) DESIGN_TOP=$(TOP)
 
-$(ECO_FLOW)/cone.tcl: $(ECO_FLOW)/synth/$(TOP).v $(FLOW_OUT)/8_final.v $(FLOW_OUT)/8_final.def eco/cone.py
-	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/8_final.v --def $(FLOW_OUT)/8_final.def $(foreach register,$(ECO_REGISTERS),--register '$(register)') \
-	  $(addprefix --liberty ,$(ECO_LIBS)) --tcl $@ --report $(ECO_FLOW)/cone.rpt
+# The patch changes retry_rx alone, whose registers are proved unchanged or taken as changed. A register
+# elsewhere could change only through its outputs, and simulation and the equivalence check cover those.
+ECO_SCOPE := u_rx.u_retry.
 
-$(ECO_FLOW)/8_cone.odb: $(ECO_FLOW)/cone.tcl $(ECO_START) eco/eco1_cone.tcl
+$(ECO_FLOW)/cone.tcl: $(ECO_SYNTH) $(FLOW_OUT)/8_final.v $(FLOW_OUT)/8_final.def eco/cone.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/8_final.v --def $(FLOW_OUT)/8_final.def --scope $(ECO_SCOPE) \
+	  $(addprefix --liberty ,$(ECO_LIBS)) --work $(ECO_FLOW)/proofs --tcl $@ --report $(ECO_FLOW)/cone.rpt
+
+$(ECO_FLOW)/synth/$(TOP).v: $(ECO_SYNTH) $(FLOW_OUT)/synth/$(TOP).v eco/cone.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/synth/$(TOP).v --scope $(ECO_SCOPE) $(addprefix --liberty ,$(ECO_LIBS)) \
+	  --work $(ECO_FLOW)/synth/proofs --verilog $@ --report $(ECO_FLOW)/synth/cone.rpt
+
+$(ECO_FLOW)/8_cone.odb: $(ECO_FLOW)/cone.tcl $(ECO_START) eco/eco1_cone.tcl eco/eco_steps.tcl
 	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	$(ECO_ENV) $(PNR_RUN) eco/eco1_cone.tcl > $(ECO_FLOW)/logs/8_cone.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_cone.log; exit 1)
 	grep '^ECO' $(ECO_FLOW)/logs/8_cone.log
 
-$(ECO_FLOW)/8_final.odb $(ECO_FLOW)/8_final.def $(ECO_FLOW)/8_final.v &: $(ECO_FLOW)/8_cone.odb eco/eco1_final.tcl
+# The routed cone is extracted, and setup and hold are repaired on it, again among the new cells alone.
+$(ECO_FLOW)/8_cone.spef: $(ECO_FLOW)/8_cone.odb flow/scripts/extract.tcl
+	FLOW_STAGE=8_cone $(ECO_FLOW_ENV) $(PNR_RUN) flow/scripts/extract.tcl > $(ECO_FLOW)/logs/8_cone_extract.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/logs/8_cone_extract.log; exit 1)
+	head -4 $(ECO_FLOW)/reports/8_cone_timing.rpt
+
+$(ECO_FLOW)/8_repair.odb: $(ECO_FLOW)/8_cone.spef eco/eco1_repair.tcl eco/eco_steps.tcl
+	$(ECO_ENV) $(PNR_RUN) eco/eco1_repair.tcl > $(ECO_FLOW)/logs/8_repair.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_repair.log; exit 1)
+	grep '^ECO' $(ECO_FLOW)/logs/8_repair.log
+
+$(ECO_FLOW)/8_final.odb $(ECO_FLOW)/8_final.def $(ECO_FLOW)/8_final.v &: $(ECO_FLOW)/8_repair.odb eco/eco1_final.tcl
 	$(ECO_ENV) $(PNR_RUN) eco/eco1_final.tcl > $(ECO_FLOW)/logs/8_final.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_final.log; exit 1)
 	grep -E 'DPL-0001|DRT-9903' $(ECO_FLOW)/logs/8_final.log
 
@@ -43,7 +67,6 @@ $(ECO_FLOW)/8_final.odb $(ECO_FLOW)/8_final.def $(ECO_FLOW)/8_final.v &: $(ECO_F
 # The same scripts as for the release, pointed at the ECO's folder.
 ECO_FINAL    := $(ECO_FLOW)/final
 ECO_VIEWS    := $(ECO_FLOW)/views
-ECO_FLOW_ENV := FLOW_OUT=$(abspath $(ECO_FLOW)) DESIGN_TOP=$(TOP)
 
 $(ECO_FINAL)/$(TOP).def: $(ECO_FLOW)/8_final.def
 	mkdir -p $(@D)
@@ -92,7 +115,7 @@ ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib 
                   $(ECO_VIEWS)/clock_report.txt
 
 .PHONY: eco eco-views
-eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FLOW)/8_final.spef
+eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FLOW)/8_final.spef $(ECO_FLOW)/synth/$(TOP).v
 
 eco-views: $(ECO_VIEW_FILES)
 

@@ -2,6 +2,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set flow_dir [file dirname $eco_dir]/flow
 source $flow_dir/settings.tcl
 source $flow_dir/scripts/kit.tcl
+source $eco_dir/eco_steps.tcl
 set out $::env(ECO_OUT)
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -173,114 +174,34 @@ foreach inst [$block getInsts] {
   lappend added $name
 }
 puts "ECO [llength $added] cells added by repair"
-set eco_insts [concat $eco_insts $added]
+# Setup repair can also take out buffers of the cone.
+set kept {}
+foreach name [concat $eco_insts $added] {
+  if {[$block findInst $name] ne "NULL"} { lappend kept $name }
+}
+set eco_insts $kept
 foreach name $eco_insts {
   dict set position $name [[$block findInst $name] getLocation]
 }
 unset_dont_touch [get_cells $standing]
 unset_dont_touch [get_nets $held_nets]
 
-# SLOTS
-# Each new gate takes the run of fill cells nearest its first place that is wide enough, in a row within a few
-# microns. Nothing else moves, and filler placement fills what the gates leave free at the end.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[lsearch -exact $fill_cells [$master getName]] < 0} continue
-  lassign [$inst getLocation] x y
-  dict lappend rows $y [list $x [$master getWidth] [$inst getName] [$inst getOrient]]
-}
-foreach y [dict keys $rows] { dict set rows $y [lsort -integer -index 0 [dict get $rows $y]] }
-set row_reach [ord::microns_to_dbu 5.0]
-set taken [dict create]
-set fillers 0
-set largest 0
-foreach name $eco_insts {
-  set inst [$block findInst $name]
-  set width [[$inst getMaster] getWidth]
-  lassign [dict get $position $name] target_x target_y
-  set best {}
-  set best_distance 1e18
-  foreach y [dict keys $rows] {
-    if {abs($y - $target_y) > $row_reach} continue
-    set run {}
-    set run_end -1
-    foreach filler [concat [dict get $rows $y] [list {-1 0 {} {}}]] {
-      lassign $filler x filler_width filler_name orient
-      if {$x != $run_end || [dict exists $taken $filler_name]} {
-        # A run ends here: try every start in it.
-        for {set first 0} {$first < [llength $run]} {incr first} {
-          set start [lindex $run $first 0]
-          if {$start + $width > $run_end} break
-          set distance [expr {abs($start - $target_x) + abs($y - $target_y)}]
-          if {$distance >= $best_distance} continue
-          set used {}
-          foreach piece [lrange $run $first end] {
-            if {[lindex $piece 0] >= $start + $width} break
-            lappend used [lindex $piece 2]
-          }
-          set best [list $start $y [lindex $run $first 3] $used]
-          set best_distance $distance
-        }
-        set run {}
-        set run_end -1
-        if {$x < 0 || [dict exists $taken $filler_name]} continue
-      }
-      lappend run $filler
-      set run_end [expr {$x + $filler_width}]
-    }
-  }
-  if {![llength $best]} {
-    puts "ECO FAIL no room for $name near its first place"
-    exit 1
-  }
-  lassign $best x y orient used
-  foreach filler_name $used {
-    dict set taken $filler_name 1
-    odb::dbInst_destroy [$block findInst $filler_name]
-    incr fillers
-  }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set largest [expr {max($largest, $best_distance)}]
-}
-puts [format "ECO %d fill cells give way to the new gates, which stand at most %.1f um from their first places" \
-  $fillers [ord::dbu_to_microns $largest]]
-set report [open $out/removed_fill.txt w]
-puts $report [join [lsort [dict keys $taken]] "\n"]
-close $report
-
-check_placement -verbose
-global_connect
+# SLOTS AND ROUTES
+# Every released cell is unlocked again first, so that the database keeps its own placement status.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+eco_slots $eco_insts $position $out/cone_removed_fill.txt
 
-# ROUTES
 # Only the nets that gained or lost a pin are routed again. The removed gates took their nets with them.
 set touched [dict create]
 foreach name $eco_insts {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
   }
 }
-foreach name [concat $eco_cut $lost] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} { dict set touched $name $net }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO [dict size $touched] nets to route again"
-set report [open $out/rerouted_nets.txt w]
-puts $report [join [lsort [dict keys $touched]] "\n"]
-close $report
-global_route -end_incremental
-
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-  -output_drc $out/reports/cone_drc.rpt -verbose 1 -no_timing
+foreach name [concat $eco_cut $lost] { dict set touched $name 1 }
+eco_route [dict keys $touched] $out/cone_rerouted_nets.txt $out/reports/cone_drc.rpt
 
 write_db $out/8_cone.odb

@@ -3,7 +3,7 @@ set flow_dir [file dirname $eco_dir]/flow
 source $flow_dir/settings.tcl
 source $flow_dir/scripts/kit.tcl
 set out $::env(ECO_OUT)
-read_db $out/8_cone.odb
+read_db $out/8_repair.odb
 set block [ord::get_db_block]
 
 # FILL

@@ -13,12 +13,15 @@ def = "$flow/final/d2d_adapter.def"
 gds = "$flow/final/d2d_adapter.gds"
 
 # FROZEN LAYOUT
-# The ECO starts from the routed release 1.0 database. Only the cells of the changed cone may come and go.
+# The ECO starts from the routed release 1.0 layout. Every released cell keeps its place, except the nine cells that
+# only the old inputs of the five changed registers in u_rx.u_retry read (six logic gates, an inverter and two
+# buffers), which the ECO stage removes as dead. Fill cells give way to the new gates and are not counted.
 [frozen]
 start = "build/flow/final/d2d_adapter.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the cone of the changed registers in u_rx.u_retry is replaced by the resynthesized one"
+except = ["_137377_", "_137378_", "_142627_", "_142628_", "_142629_", "_142676_", "_142677_", "load_slew43500",
+          "rebuffer12387"]
+reason = "gates that only the replaced inputs of the changed registers read, removed as dead by the ECO stage"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,107 @@
+set eco_dir [file dirname [file normalize [info script]]]
+set flow_dir [file dirname $eco_dir]/flow
+source $flow_dir/settings.tcl
+source $flow_dir/scripts/kit.tcl
+source $eco_dir/eco_steps.tcl
+set out $::env(ECO_OUT)
+read_db $out/8_cone.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
+read_spef $out/8_cone.spef
+
+# ROUTED SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "ECO routed slack before repair: setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# NEW CELLS
+# The cells that the release lacks are the ECO's, and only they may change here.
+set released [dict create]
+foreach name [split [string trim [read [open $out/released_cells.txt]]] "\n"] { dict set released $name 1 }
+set new_masters [dict create]
+set standing {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact [concat $fill_cells $tap_master] $master] >= 0} continue
+  if {[dict exists $released $name]} {
+    lappend standing $name
+  } else {
+    dict set new_masters $name $master
+  }
+}
+
+if {$setup < $eco_setup_margin || $hold < 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+
+  # Standing cells and the nets that no new cell touches are held, as in the first repair.
+  set_dont_touch [get_cells $standing]
+  set open_nets [dict create]
+  foreach name [dict keys $new_masters] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set pins {}
+      foreach other [$net getITerms] { lappend pins [[$other getInst] getName]/[[$other getMTerm] getName] }
+      dict set open_nets [$net getName] [lsort $pins]
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $open_nets [$net getName]]} { lappend held_nets [$net getName] }
+  }
+  set_dont_touch [get_nets $held_nets]
+
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_pin_swap
+  source $flow_dir/scripts/hold_repair.tcl
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_cell_moves
+  unset_dont_touch [get_cells $standing]
+  unset_dont_touch [get_nets $held_nets]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # Added and resized cells take new slots, and every net that they touch or whose pins changed is routed again.
+  set standing_set [dict create]
+  foreach name $standing { dict set standing_set $name 1 }
+  set moving {}
+  set position [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $standing_set $name] || [lsearch -exact [concat $fill_cells $tap_master] $master] >= 0} continue
+    if {[dict exists $new_masters $name] && [dict get $new_masters $name] eq $master} continue
+    lappend moving $name
+    dict set position $name [$inst getLocation]
+  }
+  puts "ECO [llength $moving] cells added or resized by repair"
+  eco_slots $moving $position $out/repair_removed_fill.txt
+
+  set touched [dict create]
+  foreach name $moving {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+  }
+  dict for {name pins} $open_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set now {}
+    foreach other [$net getITerms] { lappend now [[$other getInst] getName]/[[$other getMTerm] getName] }
+    if {[lsort $now] ne $pins} { dict set touched $name 1 }
+  }
+  eco_route [dict keys $touched] $out/repair_rerouted_nets.txt $out/reports/repair_drc.rpt
+} else {
+  puts "ECO nothing to repair"
+}
+
+write_db $out/8_repair.odb
