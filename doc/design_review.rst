@@ -227,6 +227,18 @@ where the change leaves the logic as it was. The count and the Nak came out
 as the rule states in every case. The rows give what was found around the
 change.
 
+The change was reviewed twice. The first form folded the half-0 error into
+the error term that flit B also reads, and the equivalence check then found
+26 more registers whose next state changed in states that 256-byte mode
+never reaches. The final form keeps a separate half-0 term for the trust
+flag, the outstanding Nak, the Nak request and the count, and leaves flit
+B's logic as in release 1.0. The second pass worked the same cases through
+the final form and ran it beside release 1.0: 300,000 random 256-byte
+cycles with retry on and off against a model written from the rule, and
+400,000 random 68-byte cycles, with no difference from the model or from
+release 1.0. A model checker also proved the 68-byte mode equal to release
+1.0 from reset. No fault was found in the final form.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 28 26
@@ -255,7 +267,7 @@ change.
        transmitter already does, an explicit header first after every
        return to Active, and the receive rules say that the receiver relies
        on it (integration notes, Errata).
-     - PLACEHOLDER_23
+     - ``retrain``: Reset and LinkError excursions of 1 and 6 cycles with the link up, in both formats and from both phases of the alternation (16 excursions, and a Retrain in each format for reference). The first payload flit after each return must be explicit, and every flit must still reach the partner exactly once and in order. The receiver's side was shown in the review's scratch run only
    * - 24
      - A Nak whose header is formed in the last cycles before the RDI state
        leaves Active goes out in a beat that the restart cuts, and is not

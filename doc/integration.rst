@@ -311,8 +311,8 @@ Errata
 ------
 
 These are open after run 19. Release 1.1 closes item 10 and adds items 16
-and 17, which its review found and which stand since release 1.0. Items 1 to
-6 bear on how the top is built and timed.
+to 18, which its review and testbench found and which stand since release
+1.0. Items 1 to 6 bear on how the top is built and timed.
 
 .. csv-table::
    :header: item, weakness, workaround
@@ -335,3 +335,4 @@ and 17, which its review found and which stand since release 1.0. Items 1 to
    15, "Some checks were limited. The kit has no antenna rules. DRC ran on 84 of the die's 420 windows and did not judge 67,718 markers in 14 rules that stock blocks break too. LVS traced metal and vias to the cell pins without device extraction.", "Run the chiplet's own antenna and DRC checks over every copy."
    16, "Only Retrain clears the receiver's trust flag. After a short Reset or LinkError of the RDI state with the link up, a partner whose first payload flit is implicit has it delivered under the number of the flit that the restart cut.", "Send an explicit header first after every return to Active, as the interface specification requires and as this adapter does, or retrain the link instead."
    17, "A Nak formed in the last cycles before the RDI state leaves Active is cut with its beat and not sent again.", "None needed. Retrain's replay, or else the partner's replay timer, recovers the flit."
+   18, "Only Retrain starts a replay. After a short Reset or LinkError of the RDI state with the link up, the flits cut in flight are recovered by the partner's Nak or replay timer (the testbench saw 12 flits in 68-byte mode and 4 in 256-byte mode go that way).", "Retrain the link rather than leave Active for Reset or LinkError while the link is up."

@@ -405,6 +405,9 @@ the flow's runs or by reading the design, and are open.
 * A Nak formed in the last cycles before the RDI state leaves Active is cut
   with its beat and not sent again. Retrain's replay or the partner's
   replay timer recovers the flit.
+* Only Retrain starts a replay. After a short Reset or LinkError of the RDI
+  state with the link up, the flits cut in flight come back through the
+  partner's Nak or replay timer.
 * With retry off, flits in flight at a retrain are lost, as UCIe allows
   without retry.
 * The testbench cannot vary the synchronizer latency between 2 and 3

@@ -62,6 +62,8 @@ $(ECO_FLOW)/8_repair.odb: $(ECO_FLOW)/8_cone.spef eco/eco1_repair.tcl eco/eco_st
 $(ECO_FLOW)/8_final.odb $(ECO_FLOW)/8_final.def $(ECO_FLOW)/8_final.v &: $(ECO_FLOW)/8_repair.odb eco/eco1_final.tcl
 	$(ECO_ENV) $(PNR_RUN) eco/eco1_final.tcl > $(ECO_FLOW)/logs/8_final.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_final.log; exit 1)
 	grep -E 'DPL-0001|DRT-9903' $(ECO_FLOW)/logs/8_final.log
+	grep -q 'check_drc: 0 violations' $(ECO_FLOW)/logs/8_final.log \
+	  || { echo "ECO FAIL the routed ECO has violations"; mv $@ $(ECO_FLOW)/8_final_violations.odb; exit 1; }
 
 # FINAL FILES AND VIEWS OF THE ECO
 # The same scripts as for the release, pointed at the ECO's folder.

@@ -76,33 +76,100 @@ proc eco_slots {names position report} {
 }
 
 # ROUTES
-# Only the given nets are routed again. The router leaves the wires of dont_touch nets where they are, so every
-# other net is held meanwhile; left free, it moved about 150 neighbours to clear its first-pass violations.
+# Only the given nets are routed again. The router shifts the wires of nearby nets to make way, even under
+# dont_touch, so every net whose wires come within a few microns of a touched net's pins' box is held as a special net
+# for the route, with its shapes copied into special wires, which the router takes as fixed. The copies are removed
+# afterwards, and each held net must come back with its wire unchanged.
 proc eco_route {names report drc} {
   global signal_layer_min signal_layer_max
   set block [ord::get_db_block]
   set touched [dict create]
+  set margin [ord::microns_to_dbu 3.0]
+  set boxes {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched $name 1
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set low_x 1e12
+    set low_y 1e12
+    set high_x -1e12
+    set high_y -1e12
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set low_x [expr {min($low_x, [$box xMin])}]
+      set low_y [expr {min($low_y, [$box yMin])}]
+      set high_x [expr {max($high_x, [$box xMax])}]
+      set high_y [expr {max($high_y, [$box yMax])}]
+    }
+    if {$low_x < $high_x} {
+      lappend boxes [list [expr {$low_x - $margin}] [expr {$low_y - $margin}] [expr {$high_x + $margin}] [expr {$high_y + $margin}]]
+    }
   }
   puts "ECO [dict size $touched] nets to route again"
   set handle [open $report w]
   puts $handle [join [lsort [dict keys $touched]] "\n"]
   close $handle
 
+  # HELD NETS
   set held {}
+  set lengths [dict create]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
-      lappend held [$net getName]
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
     }
+    if {!$near} continue
+    set copy [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        # A via shape gives its bounding box, and the via is placed by its origin.
+        set via [$shape getTechVia]
+        set low_x 1e12
+        set low_y 1e12
+        foreach via_box [$via getBoxes] {
+          set low_x [expr {min($low_x, [$via_box xMin])}]
+          set low_y [expr {min($low_y, [$via_box yMin])}]
+        }
+        odb::dbSBox_create $copy $via [expr {[$shape xMin] - int($low_x)}] [expr {[$shape yMin] - int($low_y)}] NONE
+      } else {
+        odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    dict set lengths [$net getName] [$wire getLength]
+    $net setSpecial
+    lappend held $net
   }
-  set_dont_touch [get_nets $held]
+  puts "ECO [llength $held] nearby nets held as special nets"
+
+  # The router's closing check counts each copied via against its own net's wire as a cut short. Those counts are
+  # not real, and the final stage checks the layout again without the copies.
   global_route -end_incremental
   detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -output_drc $drc -verbose 1 -no_timing
-  unset_dont_touch [get_nets $held]
+
+  # RELEASE
+  set changed 0
+  foreach net $held {
+    foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
+    $net clearSpecial
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] != [dict get $lengths [$net getName]]} { incr changed }
+  }
+  if {$changed} {
+    puts "ECO FAIL $changed held nets came back with other wires"
+    exit 1
+  }
 }

@@ -126,11 +126,12 @@ committed = "views/d2d_adapter_fast.lib"
 built = "$flow/views/d2d_adapter_fast.lib"
 
 # ECO TARGETS
-# The change needs the gates of the new error term and the register inputs that it reaches. The run record derives
-# the bounds.
+# The change needs 16 gates and 5 inverters that the release lacks, each proved against the nets it reuses, and
+# one hold buffer from the routed repair. It removes 9 dead cells, routes 22 new nets and 28 released nets whose
+# pins changed, and moves nothing: 59 nets in all. The run record derives the figures.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 22
 
 [[goal]]
 figure = "cells_moved"
@@ -138,7 +139,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 59
 
 # FAULTS
 # Each own check refuses a damaged copy of the ECO's file that it reads, as for release 1.0.
