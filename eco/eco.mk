@@ -117,7 +117,7 @@ ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib 
                   $(ECO_VIEWS)/clock_report.txt
 
 .PHONY: eco eco-views
-eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FLOW)/8_final.spef $(ECO_FLOW)/synth/$(TOP).v
+eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FLOW)/8_final.spef $(ECO_FLOW)/synth/$(TOP).v $(ECO_FLOW)/reports/cone_timing.rpt
 
 eco-views: $(ECO_VIEW_FILES)
 
