@@ -303,7 +303,9 @@ resistances. The slow corner uses the kit's SS libraries at 0.63 V and
    clock report by sink group, ``clock_report.txt``, built
 
 Sign-off's rebuilt check proves the committed LEF and both Liberty files
-equal to the ones just built. The SDC views are each mode's constraints as
+equal to the ones just built. The views of release 1.1 equal them as well
+(the LEF byte for byte, the models within that check's tolerance), so the
+same files serve both releases. The SDC views are each mode's constraints as
 the timer holds them after the tree, with the reference register of every
 budget resolved.
 

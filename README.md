@@ -9,6 +9,22 @@ and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 
 ![Routed layout of runs 17 to 19: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
+**Release 1.1 is ECO 1.1 on the routed release 1.0 layout. Its sign-off,
+run 20, had passed every check that had ended when this was written; the
+constraint audit of the functional mode, and with it the goals, faults and
+record, was still running.** ECO 1.1 makes the receiver count a 256-byte flit
+whose half 0 fails its CRC, and answer it with a Nak, even when the stream
+restarts before half 1 (integration notes, Errata, item 10). The change is a
+pair of patches in `eco/` that make applies to a copy of the RTL and
+testbench; the released sources stay as they are. A scripted stage carries
+the five changed registers' input cones into the routed database: 22 cells
+added, 9 removed, none moved, 59 nets routed again, with the outline, pins,
+placement and clock tree of release 1.0 (the sign-off command's `frozen`
+check). The LEF is unchanged and both timing models agree with release
+1.0's within the `rebuilt` check's tolerance. Run 20 writes the ECO's first record, which the sign-off command allows only
+without the release bars, so the run with `--release` is still to come
+(see Release 1.1).
+
 **Release 1.0 is signed off: SIGNOFF PASS with nothing open in run 19.**
 `make signoff` with the sign-off command's release bars (`--release`) ran
 from a fresh clone of commit 7160795, tagged `v1.0`, with an empty build
@@ -22,33 +38,34 @@ The project's own checks pass as well, so `make signoff` ends in MAKE
 SIGNOFF PASS, and `signoff/pending` is empty. The RTL is frozen (see the
 implementation plan, section RTL freeze).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| transmit beats per cycle | at least 1.0 | 1.000 | sign-off bench, workload run, run 19 |
-| receive beats per cycle | at least 1.0 | 1.000 | same |
-| transmit latency | at most 8 cycles | 8 (256-byte flits; 7 for 68-byte flits) | sign-off bench, latency run, run 19 |
-| receive latency | at most 8 cycles | 7 | same |
-| cells (synthesis) | at most 150,000 (1.5 times the specification's 100,000) | 91,959 standard cells, 16 macros besides | run 19 synthesis |
-| outline | die area at most 40,614 um2, fixed at RTL freeze | die 349.002 x 116.370 um (40,613 um2), core 344.682 x 112.050 um | sign-off goals, run 19 |
-| global-route overflow | 0 | 0 | run 19 |
-| setup slack, every mode and corner | at least 0 | +26.2 ps (slow corner, functional mode) | sign-off run 19 |
-| hold slack, every mode and corner | at least 0 | +5.9 ps (fast corner) | sign-off run 19 |
-| routing, DRC and LVS | no marker | none | sign-off run 19 |
-| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | sign-off run 19 |
-| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | sign-off run 19 |
-| constraints (sdc, constrained, exceptions) | pass | pass | sign-off run 19 |
-| static IR drop per rail (estimate) | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | sign-off run 19 |
-| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | sign-off run 19 |
-| clock insertion, flops, macros and port registers | at most 350 ps | 336.0 ps (slow corner) | run 19, project's clock report |
-| clock skew, macros included | at most 80 ps | 60.3 ps slow, 37.1 ps fast | same |
-| hold buffers, share of cell area | under 10% | 5.45% | run 19, project's script |
-| SLVT share of cells | at most 25% | 2.71% | run 19, project's script |
-| utilization after routing | at most 70% (the project's own limit) | 63.9% | run 19, project's script |
-| scan shift through all 33 chains | passes | passes, 1,748 shift cycles | run 19 final netlist, project's script |
-| control outputs known after reset | passes | passes | run 19 synthesized netlist, project's script |
-| views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | run 19, project's view check |
-| deliberate faults refused | every one | 14 of 14 | sign-off faults, run 19 |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | sign-off run 19 |
+| target | limit | release 1.0, run 19 | release 1.1, run 20 | from |
+|---|---|---|---|---|
+| transmit beats per cycle | at least 1.0 | 1.000 | 1.000 | sign-off bench, workload run |
+| receive beats per cycle | at least 1.0 | 1.000 | 1.000 | same |
+| transmit latency | at most 8 cycles | 8 (256-byte flits; 7 for 68-byte flits) | 8 | sign-off bench, latency run |
+| receive latency | at most 8 cycles | 7 | 7 | same |
+| cells (synthesis) | at most 150,000 (1.5 times the specification's 100,000) | 91,959 standard cells, 16 macros besides | 91,973 (the release's netlist with the ECO's cones) | sign-off size check |
+| outline | die area at most 40,614 um2, fixed at RTL freeze | die 349.002 x 116.370 um (40,613 um2), core 344.682 x 112.050 um | the same (frozen) | sign-off goals and frozen check |
+| global-route overflow | 0 | 0 | 0 (held nets, routed clean) | flow |
+| setup slack, every mode and corner | at least 0 | +26.2 ps (slow corner, functional mode) | +26.2 ps | sign-off |
+| hold slack, every mode and corner | at least 0 | +5.9 ps (fast corner) | +5.9 ps | sign-off |
+| routing, DRC and LVS | no marker | none | none | sign-off |
+| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | all met | sign-off |
+| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | within it (the slack check passed; the figure comes at the end of the run) | sign-off |
+| constraints (sdc, constrained, exceptions) | pass | pass | scan-shift mode passed; functional mode still running | sign-off |
+| static IR drop per rail (estimate) | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | 2.85% on VDD, 2.68% on VSS (20.0 mV) | sign-off |
+| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | at the end of the run | sign-off |
+| clock insertion, flops, macros and port registers | at most 350 ps | 336.0 ps (slow corner) | 336.0 ps | project's clock report |
+| clock skew, macros included | at most 80 ps | 60.3 ps slow, 37.1 ps fast | 60.3 ps slow, 37.1 ps fast | same |
+| hold buffers, share of cell area | under 10% | 5.45% | 5.45% | project's script |
+| SLVT share of cells | at most 25% | 2.71% | 2.71% | project's script |
+| utilization after routing | at most 70% (the project's own limit) | 63.9% | 63.9% | project's script |
+| scan shift through all 33 chains | passes | passes, 1,748 shift cycles | passes, 1,748 shift cycles | final netlist, project's script |
+| control outputs known after reset | passes | passes | passes | synthesized netlist, project's script |
+| views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.78 ps worst | project's view check |
+| ECO: cells added, moved; nets routed again | at most 22, 0; 59 (derived in the run record) | - | 22, 0; 59 | sign-off goals and frozen check |
+| deliberate faults refused | every one | 14 of 14 | at the end of the run (15 faults) | sign-off faults |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | still running, without `--release` (the run writes the record) | sign-off |
 
 Power, IR drop and every path through a macro rest on the macros' typical-
 only Liberty view, so they are estimates. Clock insertion and skew are read
@@ -102,12 +119,59 @@ design, flow, check and view file of the release is the tagged one. CI
 (`.ci/run`) passed on a fresh clone of the release commit with an empty
 home folder.
 
+## Release 1.1
+
+Release 1.1 is ECO 1.1 on the routed database of release 1.0, as a late
+change to a signed-off block is made. Its sources are the release's and the
+patches in `eco/`:
+
+| file | what it holds |
+|---|---|
+| `eco/rtl.patch` | the receive change in `retry_rx` |
+| `eco/tb.patch` | 12 receive cases in the `crc_replay` run and Reset and LinkError excursions in the `retrain` run |
+| `eco/eco.mk` | the patched copy in `build/eco1/src`, its synthesis, the stage, the final files and views |
+| `eco/cone.py` | the changed registers and their cones, proved against the release's netlists |
+| `eco/eco1_cone.tcl`, `eco1_repair.tcl`, `eco1_final.tcl`, `eco_steps.tcl` | the stage on the routed database |
+| `signoff/d2d_adapter_eco1.toml` | the ECO's sign-off: the same locked limits, a `[frozen]` table from the release layout, its own goals and faults |
+
+`make eco-copy` builds the patched copy, `make eco` the ECO's GDS and
+parasitics, and `make eco-views` its hand-off views in
+`build/eco1/flow/views/`. `make signoff-eco1` rebuilds the ECO on a built
+release database and signs it off with the project's own checks, and
+`make signoff` builds both from a clean checkout and signs off both
+configurations side by side. The run record is `runs/run20_eco1.rst`.
+
+The stage finds the registers whose next state changed by simulating the
+new synthesis beside the release, proves the other registers of the changed
+module unchanged, and copies only the logic that the release lacks, each
+reused net proved equal by a SAT miter (Yosys). Every released cell stays
+locked, and the nets near the routed ones are held while the router works,
+so the sign-off command's `frozen` check finds no released cell moved and
+only the 59 nets that the change needs routed again. The ECO's synthesized
+netlist is the release's with the same cones copied in.
+
+Open for release 1.1, besides the weaknesses of release 1.0:
+
+* the end of run 20 (the functional mode's constraint audit, the goals, the
+  15 faults and the record), which was still running when this was written;
+* a sign-off of the ECO with `--release`, judged against the record that
+  run 20 writes;
+* `make signoff` of both configurations from a fresh clone, which was not
+  run; the release configuration's inputs are those of run 19 apart from
+  the recipe in `flow/flow.mk`;
+* the weaknesses that the ECO's review and testbench found, which stand
+  since release 1.0 (integration notes, Errata, items 16 to 18).
+
+CI (`.ci/run`, with an empty home folder) passed on a fresh clone of commit
+548a6bf in 21 minutes, with the ECO's function checks on the patched copy.
+
 ## Hand-off views
 
 `make views THREADS=8` writes them into `build/flow/views/` from the routed
 database; `make signoff` builds them too. The LEF and both Liberty models are
 also committed in `views/`, and sign-off's `rebuilt` check proves them equal
-to each new build. The integration notes (`doc/integration.rst`) say how to
+to each new build. Those of ECO 1.1 (`build/eco1/flow/views/`) equal them
+too: the LEF byte for byte, the models within the check's tolerance. The integration notes (`doc/integration.rst`) say how to
 use them.
 
 | view | file | kept |
@@ -129,12 +193,13 @@ models' port arcs with the routed layout and the LEF with the final DEF.
 ## Using it
 
 The project needs the `signoff` command (the project's sign-off), Verilator,
-Python 3, OpenROAD and KLayout, and the synthesis, place-and-route,
+Python 3, OpenROAD, KLayout and Yosys (for the ECO's proofs), and the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`, which also says
 which tool runs each step.
 
     make check      # what CI runs
-    make signoff    # rebuild from a clean checkout to GDS, then sign off
+    make signoff    # rebuild from a clean checkout to GDS, ECO 1.1 included, then sign off both
+    make signoff-eco1  # ECO 1.1 alone, on a built release database
     make views      # hand-off views from the built layout (see Hand-off views)
     make model      # the retry models (needs Debian's rumur; outside CI)
 
@@ -143,7 +208,7 @@ Give every make target the thread count that built the layout (`THREADS`,
 stage, and the router's results depend on it.
 
 `make check` runs the lock, design, bench, coverage and mutant checks of
-the sign-off command, the reference model's tests, synthesis through global
+the sign-off command, for the release and for ECO 1.1's patched copy, the reference model's tests, synthesis through global
 placement with the design and floorplan checks, equivalence of the placed
 netlist with the RTL, and the sign-off command's early checks on the placed
 layout. `make signoff` rebuilds every stage to GDS, ECO included, runs the
@@ -162,4 +227,5 @@ as faults.
 - `doc/retry_model.rst`: what the retry models check and leave out
 - `doc/design_review.rst`: review findings, the tests that cover them and the faults that prove the tests
 - `doc/integration.rst`: integration notes for the chiplet: outline, pins, clocks, resets, budgets, power, scan, views and errata
+- `eco/`: ECO 1.1, its patches and its stage (see Release 1.1)
 - `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`), against which run 19 was judged
