@@ -15,7 +15,8 @@ sign-off command refuses ``--record`` together with ``--release``
 ("CI and releases compare figures with the record; write it in a run of
 your own"). Run 20 therefore ran with ``--record`` and without the release
 bars, after ``make signoff-eco1`` had stopped at that refusal with its ECO
-rebuilt and its own checks run. The run with ``--release`` that judges
+rebuilt and its own checks run; the target's summary script was then run on
+the same step folder. The run with ``--release`` that judges
 this record is still to come, and so is a ``make signoff`` of both
 configurations from a fresh clone.
 
@@ -103,47 +104,55 @@ What failed first
 Sign-off
 --------
 
-The sign-off command started at 22:40 with ``-j 8``. These checks had
-ended when this record was written, all passing:
+The sign-off command ran from 22:40 to 01:47 with ``-j 8``, 3 hours 7
+minutes, most of it the constraint audit of the functional mode at the slow
+corner (about 2 hours 55 minutes, single-threaded). Every check that
+applies passed:
 
 .. code-block:: text
 
-   PASS  lock         1 of 1 items passed, 0 s
    PASS  rebuilt      3 of 3 items passed, 21 s
-   N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 91 s
-   PASS  structure    7 of 7 items passed, 150 s
-   PASS  placement    4 of 4 items passed, 151 s
    PASS  bench        16 of 16 items passed, 181 s
-   PASS  grid         7 of 7 items passed, 245 s
-   PASS  coverage     3 of 3 items passed, 291 s
-   PASS  design       14 of 14 items passed, 298 s
    PASS  crossings    6 of 6 items passed, 520 s
    PASS  equiv        6 of 6 items passed, 542 s
-   PASS  macros       7 of 7 items passed, 823 s
    PASS  frozen       7 of 7 items passed, 843 s
    PASS  mutants      2 of 2 items passed, 949 s
    PASS  gatesim      24 of 24 items passed, 957 s
    PASS  lvs          7 of 7 items passed, 1102 s
    PASS  rtl          7 of 7 items passed, 1347 s
-   PASS  parasitics   3 of 3 items passed, 1635 s
-   PASS  electrical   13 of 13 items passed, 1636 s
    PASS  slack        42 of 42 items passed, 1644 s
    PASS  power        4 of 4 items passed, 1645 s
-   PASS  corners      11 of 11 items passed, 1645 s
    PASS  drc          3 of 3 items passed, 2017 s
    PASS  ir           2 of 2 items passed, 2061 s
    PASS  routing      6 of 6 items passed, 2670 s
+   PASS  exceptions   3 of 3 items passed, 10600 s
+   PASS  sdc          21 of 21 items passed, 10616 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 318 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS d2d_adapter_eco1: 31 passed; not applicable: antenna, levels, record
 
-The constraint audit of the scan-shift mode had ended after about 2 hours
-15 minutes; that of the functional mode at the slow corner (the ``sdc``,
-``constrained``, ``exceptions`` and ``clocks`` checks) was still running
-after 2 hours 20 minutes, as in run 19, and ``goals``, ``faults`` and
-``record`` report at the end. The ``frozen`` check gave the figures
-``cells_added=22 cells_removed=9 cells_resized=0 cells_moved=0
-nets_rerouted=59``. The IR-drop run read 2.85% on VDD and 2.68% on VSS
-(20.0 mV and 18.8 mV, an estimate on the macros' typical view), as in
-run 19.
+The lines are a selection; lock, structure, placement, grid, coverage,
+design, macros, parasitics, electrical, corners, clocks and constrained
+passed too. The report states ``release: false``, as the run wrote the
+record. ``frozen`` gave ``cells_added=22 cells_removed=9 cells_resized=0
+cells_moved=0 nets_rerouted=59``, and the goals held them to 22, 0 and
+59. Power at the workload is 128.6 mW, 39.3 mW of it in the macros, and
+the IR drop 2.85% on VDD and 2.68% on VSS (estimates on the macros'
+typical view). Port skew is 44.1 ps at the slow corner (at most 50 ps).
+The make target's summary then read every step:
+
+.. code-block:: text
+
+   sign-off command   pass  SIGNOFF PASS d2d_adapter_eco1: 31 passed; not applicable: antenna, levels, record
+   MAKE SIGNOFF PASS 9 steps
+
+The 15 faults were refused as in run 19, and the new one as well:
+
+.. code-block:: text
+
+   fix_left_out  caught by bench:run/test=crc_replay: BENCH FAIL half 0 fails, Retrain before half 1: CRC_ERRORS rose by 0, expected 1
 
 The worst path of each mode and corner, from ``timing/MODE/CORNER/setup.rpt``
 and ``hold.rpt``, is the release's: the ECO's paths lie well inside them.
@@ -185,8 +194,8 @@ Before and after, with the release's figures from run 19:
      - release 1.0 (run 19)
      - ECO 1.1 (run 20)
    * - setup slack, func SS
-     - +26.2 ps
-     - +26.2 ps
+     - +26.2 ps (0.026155 ns)
+     - +26.2 ps (0.026237 ns)
    * - hold slack, func FF
      - +5.9 ps
      - +5.9 ps
@@ -205,6 +214,12 @@ Before and after, with the release's figures from run 19:
    * - clock insertion and skew, slow corner
      - 336.0 ps, 60.3 ps
      - 336.0 ps, 60.3 ps
+   * - port skew, slow corner
+     - 44.1 ps
+     - 44.1 ps
+   * - power at the workload (estimate)
+     - 128.6 mW
+     - 128.6 mW
 
 Own checks on the ECO's layout
 ------------------------------

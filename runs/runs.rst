@@ -222,11 +222,11 @@ beside this table.
      - Run 19: release 1.0
    * - run20 ECO 1.1
      - ec5f750
-     - ECO on run 19's database, sign-off with --record (audit still running at writing)
+     - ECO on run 19's database, sign-off with --record, SIGNOFF PASS
      - +26.2 (sign-off, SS)
      - 0
      - +5.9
      - 0
      - 0
-     - at the end of the run
+     - 20,035
      - Run 20: ECO 1.1

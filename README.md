@@ -9,10 +9,8 @@ and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 
 ![Routed layout of runs 17 to 19: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
-**Release 1.1 is ECO 1.1 on the routed release 1.0 layout. Its sign-off,
-run 20, had passed every check that had ended when this was written; the
-constraint audit of the functional mode, and with it the goals, faults and
-record, was still running.** ECO 1.1 makes the receiver count a 256-byte flit
+**Release 1.1 is ECO 1.1 on the routed release 1.0 layout: SIGNOFF PASS
+and MAKE SIGNOFF PASS in run 20, without the release bars.** ECO 1.1 makes the receiver count a 256-byte flit
 whose half 0 fails its CRC, and answer it with a Nak, even when the stream
 restarts before half 1 (integration notes, Errata, item 10). The change is a
 pair of patches in `eco/` that make applies to a copy of the RTL and
@@ -51,10 +49,10 @@ implementation plan, section RTL freeze).
 | hold slack, every mode and corner | at least 0 | +5.9 ps (fast corner) | +5.9 ps | sign-off |
 | routing, DRC and LVS | no marker | none | none | sign-off |
 | slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | all met | sign-off |
-| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | within it (the slack check passed; the figure comes at the end of the run) | sign-off |
-| constraints (sdc, constrained, exceptions) | pass | pass | scan-shift mode passed; functional mode still running | sign-off |
+| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | 44.1 ps | sign-off |
+| constraints (sdc, constrained, exceptions) | pass | pass | pass | sign-off |
 | static IR drop per rail (estimate) | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | 2.85% on VDD, 2.68% on VSS (20.0 mV) | sign-off |
-| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | at the end of the run | sign-off |
+| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | 128.6 mW, 39.3 mW of it in the macros | sign-off |
 | clock insertion, flops, macros and port registers | at most 350 ps | 336.0 ps (slow corner) | 336.0 ps | project's clock report |
 | clock skew, macros included | at most 80 ps | 60.3 ps slow, 37.1 ps fast | 60.3 ps slow, 37.1 ps fast | same |
 | hold buffers, share of cell area | under 10% | 5.45% | 5.45% | project's script |
@@ -64,8 +62,8 @@ implementation plan, section RTL freeze).
 | control outputs known after reset | passes | passes | passes | synthesized netlist, project's script |
 | views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.78 ps worst | project's view check |
 | ECO: cells added, moved; nets routed again | at most 22, 0; 59 (derived in the run record) | - | 22, 0; 59 | sign-off goals and frozen check |
-| deliberate faults refused | every one | 14 of 14 | at the end of the run (15 faults) | sign-off faults |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | still running, without `--release` (the run writes the record) | sign-off |
+| deliberate faults refused | every one | 14 of 14 | 15 of 15 | sign-off faults |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | SIGNOFF PASS without `--release` (the run wrote the record) | sign-off |
 
 Power, IR drop and every path through a macro rest on the macros' typical-
 only Liberty view, so they are estimates. Clock insertion and skew are read
@@ -152,8 +150,6 @@ netlist is the release's with the same cones copied in.
 
 Open for release 1.1, besides the weaknesses of release 1.0:
 
-* the end of run 20 (the functional mode's constraint audit, the goals, the
-  15 faults and the record), which was still running when this was written;
 * a sign-off of the ECO with `--release`, judged against the record that
   run 20 writes;
 * `make signoff` of both configurations from a fresh clone, which was not
@@ -228,4 +224,4 @@ as faults.
 - `doc/design_review.rst`: review findings, the tests that cover them and the faults that prove the tests
 - `doc/integration.rst`: integration notes for the chiplet: outline, pins, clocks, resets, budgets, power, scan, views and errata
 - `eco/`: ECO 1.1, its patches and its stage (see Release 1.1)
-- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`), against which run 19 was judged
+- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`), against which run 19 was judged, and run 20's for ECO 1.1
