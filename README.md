@@ -136,8 +136,12 @@ patches in `eco/`:
 parasitics, and `make eco-views` its hand-off views in
 `build/eco1/flow/views/`. `make signoff-eco1` rebuilds the ECO on a built
 release database and signs it off with the project's own checks, and
-`make signoff` builds both from a clean checkout and signs off both
-configurations side by side. The run record is `runs/run20_eco1.rst`.
+`make signoff` builds both from a clean checkout and signs off the two
+configurations one after the other, since two sign-offs of this design do
+not fit in the machine's memory side by side (run 21); with the flow this
+takes about seven hours. `make signoff-release` and `make signoff-eco1`
+are its two parts. The run records are `runs/run20_eco1.rst` and
+`runs/run21_eco1_release.rst`.
 
 The stage finds the registers whose next state changed by simulating the
 new synthesis beside the release, proves the other registers of the changed
@@ -195,6 +199,7 @@ which tool runs each step.
 
     make check      # what CI runs
     make signoff    # rebuild from a clean checkout to GDS, ECO 1.1 included, then sign off both
+    make signoff-release  # the release alone, from a clean checkout
     make signoff-eco1  # ECO 1.1 alone, on a built release database
     make views      # hand-off views from the built layout (see Hand-off views)
     make model      # the retry models (needs Debian's rumur; outside CI)
