@@ -9,7 +9,9 @@ times them from the views in `Views`_.
 
 The figures below come from run 19, the release run of commit 7160795,
 which ended in SIGNOFF PASS with the release bars, unless another run is
-named. Runs 17 to 19 built the same layout. Figures that
+named. Runs 17 to 19 built the same layout. Release 1.1 (ECO 1.1, run 21,
+SIGNOFF PASS with the release bars) keeps the outline, pins, placement and
+clock tree, and its figures equal these where no other is given. Figures that
 rest on the typical-only Liberty of the replay-buffer macros are marked as
 estimates.
 

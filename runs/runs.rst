@@ -230,3 +230,13 @@ beside this table.
      - 0
      - 20,035
      - Run 20: ECO 1.1
+   * - run21 ECO 1.1 release
+     - 4373776
+     - make signoff-eco1 --release on a fresh clone's release build, SIGNOFF PASS
+     - +26.2 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,035
+     - Run 21: ECO 1.1 with the release bars

@@ -10,7 +10,7 @@ and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 ![Routed layout of runs 17 to 19: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
 **Release 1.1 is ECO 1.1 on the routed release 1.0 layout: SIGNOFF PASS
-and MAKE SIGNOFF PASS in run 20, without the release bars.** ECO 1.1 makes the receiver count a 256-byte flit
+with the release bars and MAKE SIGNOFF PASS in run 21.** ECO 1.1 makes the receiver count a 256-byte flit
 whose half 0 fails its CRC, and answer it with a Nak, even when the stream
 restarts before half 1 (integration notes, Errata, item 10). The change is a
 pair of patches in `eco/` that make applies to a copy of the RTL and
@@ -19,9 +19,11 @@ the five changed registers' input cones into the routed database: 22 cells
 added, 9 removed, none moved, 59 nets routed again, with the outline, pins,
 placement and clock tree of release 1.0 (the sign-off command's `frozen`
 check). The LEF is unchanged and both timing models agree with release
-1.0's within the `rebuilt` check's tolerance. Run 20 writes the ECO's first record, which the sign-off command allows only
-without the release bars, so the run with `--release` is still to come
-(see Release 1.1).
+1.0's within the `rebuilt` check's tolerance. Run 20 wrote the ECO's record
+(the sign-off command writes one only without the release bars); run 21
+judged it with `--release` in a fresh clone of commit 4373776, whose release
+database `make` had rebuilt from an empty build folder. A `make signoff` of
+both configurations in one piece was not run (see Release 1.1).
 
 **Release 1.0 is signed off: SIGNOFF PASS with nothing open in run 19.**
 `make signoff` with the sign-off command's release bars (`--release`) ran
@@ -36,7 +38,7 @@ The project's own checks pass as well, so `make signoff` ends in MAKE
 SIGNOFF PASS, and `signoff/pending` is empty. The RTL is frozen (see the
 implementation plan, section RTL freeze).
 
-| target | limit | release 1.0, run 19 | release 1.1, run 20 | from |
+| target | limit | release 1.0, run 19 | release 1.1, run 21 | from |
 |---|---|---|---|---|
 | transmit beats per cycle | at least 1.0 | 1.000 | 1.000 | sign-off bench, workload run |
 | receive beats per cycle | at least 1.0 | 1.000 | 1.000 | same |
@@ -63,7 +65,7 @@ implementation plan, section RTL freeze).
 | views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.78 ps worst | project's view check |
 | ECO: cells added, moved; nets routed again | at most 22, 0; 59 (derived in the run record) | - | 22, 0; 59 | sign-off goals and frozen check |
 | deliberate faults refused | every one | 14 of 14 | 15 of 15 | sign-off faults |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | SIGNOFF PASS without `--release` (the run wrote the record) | sign-off |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 Power, IR drop and every path through a macro rest on the macros' typical-
 only Liberty view, so they are estimates. Clock insertion and skew are read
@@ -152,13 +154,21 @@ so the sign-off command's `frozen` check finds no released cell moved and
 only the 59 nets that the change needs routed again. The ECO's synthesized
 netlist is the release's with the same cones copied in.
 
-Open for release 1.1, besides the weaknesses of release 1.0:
+Run 21 signed off the ECO with `--release` (SIGNOFF PASS, 32 checks
+passed, the record's figures equal to run 20's) and ran every own check on
+its layout (MAKE SIGNOFF PASS). Open for release 1.1, besides the
+weaknesses of release 1.0:
 
-* a sign-off of the ECO with `--release`, judged against the record that
-  run 20 writes;
-* `make signoff` of both configurations from a fresh clone, which was not
-  run; the release configuration's inputs are those of run 19 apart from
-  the recipe in `flow/flow.mk`;
+* `make signoff` of both configurations in one piece from a fresh clone,
+  which was not run: two sign-offs side by side ran out of memory in run
+  21's first start, and one after the other they take about seven hours.
+  The release configuration's sign-off with the release bars is run 19's,
+  on the same layout (same DEF checksum); since commit 7160795 its inputs
+  changed in `flow/flow.mk` (the GDS command in a variable, the sign-off
+  recipe), `Makefile` (the ECO's targets), the reference model and the
+  interface rules. `make signoff-release SIGNOFF_ARGS=--release` from a
+  fresh clone of the current commit is the part still to run there, and
+  the tag `v1.1` waits for it;
 * the weaknesses that the ECO's review and testbench found, which stand
   since release 1.0 (integration notes, Errata, items 16 to 18).
 
