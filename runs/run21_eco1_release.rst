@@ -123,6 +123,13 @@ views, and its summary read every step:
    view_check         pass  VIEW CHECK PASS with 0 faults
    MAKE SIGNOFF PASS 9 steps
 
+Continuous integration
+----------------------
+
+``.ci/run`` in another fresh clone of commit ba42af7 (this record's commit,
+with the new sign-off recipe), with an empty home folder, passed in 21
+minutes (07:22 to 07:43).
+
 What was not run
 ----------------
 
