@@ -9,8 +9,9 @@ pipeline, floorplan and clocking behind it.
 Ports
 -----
 
-Every port except the clocks and resets is registered at the pin, in the
-clock domain named below. Bit 0 is the least significant bit of a bus, and
+Every port except the clocks, the resets, ``fdi0_lp_cfg_rdy`` and
+``sb_tx_ready`` is registered at the pin, in the clock domain named below.
+Those two act in the cycle in which they are sampled. Bit 0 is the least significant bit of a bus, and
 byte ``b`` of a 1,024-bit bus is bits ``[8b+7:8b]``.
 
 .. list-table::
@@ -235,7 +236,8 @@ byte ``b`` of a 1,024-bit bus is bits ``[8b+7:8b]``.
 
 ``N`` is 0 or 1. Stack 1 has no configuration channel. A transfer on a
 valid/ready pair happens in each cycle in which both are 1 at a rising
-edge. The scan outputs are tied low in the RTL, and the chains are
+edge. Once the adapter raises ``fdi0_pl_cfg_vld`` or ``sb_tx_valid``, the
+beat and its valid stay unchanged until the beat is taken. The scan outputs are tied low in the RTL, and the chains are
 stitched after placement. In functional mode they then carry the last
 register of each chain, and have no meaning.
 
@@ -270,13 +272,16 @@ Link bring-up runs as follows.
    The adapter latches the flit format, retry enable, lane map and both
    protocol identifiers, drives ``rdi_lp_lane_map`` and requests Active.
 5. When ``rdi_pl_state_sts`` reads Active, both FDI status outputs go to
-   Active in the same cycle, ``rdi_lp_valid`` rises and stays 1, and
-   ``fdiN_pl_trdy`` may rise.
+   Active, ``rdi_lp_valid`` rises and stays 1, and ``fdiN_pl_trdy`` may
+   rise.
 
-While ``rdi_pl_state_sts`` reads Retrain, the FDI status of both stacks is
-Retrain, ``rdi_lp_valid`` is 0, ``fdiN_pl_trdy`` is 0, and received beats
-are ignored. When it returns to Active, transmission resumes with a replay
-of every unacknowledged flit (see `Retry`_).
+While the link is up, the FDI status of both stacks and ``fdiN_pl_trdy``
+follow ``rdi_pl_state_sts`` two cycles later, for every RDI state (Reset
+and LinkError included). ``rdi_lp_valid`` drops three cycles after the RDI
+state leaves Active and rises at most six cycles after FDI status goes to
+Active. While the RDI state is not Active, received beats are ignored. When
+it returns to Active from Retrain, transmission resumes with a replay of
+every unacknowledged flit (see `Retry`_).
 
 The link goes down when link-up is withdrawn (``CTRL.link_enable`` written
 0, a reset of either domain, or a restart of negotiation by the partner).
@@ -451,7 +456,9 @@ sequence checks pass, in sequence order, exactly once.
 
 In 68-byte mode ``fdiN_pl_slot[k]`` marks a payload in slot ``k``. When two
 flits for the same stack arrive in one cycle they go out in one beat, the
-earlier in slot 0. A beat never carries slot 1 alone.
+earlier in slot 0. A beat never carries slot 1 alone. A 68-byte flit
+arrives in the beat that holds its last dword, and a valid beat carries at
+least one payload.
 
 In 256-byte mode the two halves go out in consecutive cycles with
 ``fdiN_pl_slot`` 2'b01 and 2'b10. Header bits ``[13:0]`` and both CRC fields
@@ -459,7 +466,10 @@ are delivered as zero, and every other bit as received.
 
 The receiver counts only beats with ``rdi_pl_valid`` at 1. A pause flit ends
 the stream: the rest of its beat is ignored and the next valid beat starts
-with a flit at dword 0. The same restart happens after Retrain.
+with a flit at dword 0. In 68-byte mode the stream also restarts at dword 0
+of the next valid beat whenever the RDI state leaves Active (Retrain, Reset
+or LinkError). In 256-byte mode a pause flit takes both halves and is
+dropped, and the next valid beat after its half 1 is half 0 of a flit.
 
 Retry
 -----
@@ -467,7 +477,9 @@ Retry
 Retry follows UCIe's rules (Specification, section Retry Rules), which
 simplify the Flit Mode retry of PCIe. When retry is not negotiated, flits
 carry explicit sequence numbers, nothing is stored for replay, and a flit
-that fails its CRC is dropped and counted.
+that fails its CRC is dropped and counted. Every payload flit whose CRC
+passes is delivered, whatever its number, and no number counts as a gap.
+The Ack field is 0 and is ignored on receipt.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
@@ -500,9 +512,16 @@ Transmit rules
 * A Nak of ``n`` frees up to ``n`` and then replays every flit that is still
   unacknowledged, oldest first. With nothing left to replay it starts no
   replay and does not count as one.
-* The replay timer counts cycles while flits are unacknowledged and restarts
-  at every Ack that frees a flit, and at the start of every replay. When it
-  reaches ``REPLAY_TIMER`` a replay starts.
+* The replay timer counts cycles of the Active state while flits are
+  unacknowledged, and starts again from 0 at every Ack that frees a flit, at
+  the start of every replay and whenever the RDI state is not Active. When
+  it reaches ``REPLAY_TIMER`` a replay starts. At the ports, the first flit
+  of a timer replay leaves the RDI pins ``REPLAY_TIMER`` + 3 to + 4 cycles
+  after the oldest unacknowledged flit left them, or ``REPLAY_TIMER`` + 13
+  to + 14 cycles after the freeing Ack arrived at them. Repeated timer
+  replays start ``REPLAY_TIMER`` + 1 cycles apart in 68-byte mode (one more
+  or less with the packing phase), and at the next even count in 256-byte
+  mode.
 * The replay count increments at the start of every replay and is cleared
   by an Ack that frees a flit. ``REPLAY_LIMIT`` replays may run without
   progress. A Nak or timer expiry that would start one more declares a link
@@ -516,7 +535,7 @@ Transmit rules
   cycle.
 * After Retrain every unacknowledged flit is replayed. The replay buffer,
   its pointers and the sequence numbers are kept, so a retrain loses no
-  flit. This replay does not increment the replay count.
+  flit. This replay does not count toward ``REPLAY_LIMIT``.
 
 Receive rules
 ~~~~~~~~~~~~~
@@ -646,6 +665,7 @@ next start of message and starts decoding there.
      - link down
      - none
 
+Messages with any other opcode, or with the wrong length, are ignored.
 Negotiation runs on ``clk_sb``.
 
 1. With ``CTRL.link_enable`` set, the manager sends capabilities, taken from
@@ -653,18 +673,22 @@ Negotiation runs on ``clk_sb``.
 2. When it has both sent its own and received the partner's capabilities,
    it resolves the parameters: 256-byte format if both sides offer it, else
    68-byte if both offer it; retry if both offer it; the lowest lane map that
-   both offer. It then sends parameters.
+   both offer. It then sends parameters. Capabilities from the partner are
+   kept, whenever they arrive, until a link down from the partner, a failed
+   round, a local drop or a reset of the sideband domain.
 3. When the partner's parameters arrive and equal its own, link-up is
    passed to the ``clk_link`` domain with the parameters.
 4. If no format or no lane map is common, or the parameters differ, the
    manager sends link down and waits for ``link_enable`` to fall and rise
-   again. ``STATUS.nego_fail`` is then 1.
+   again. ``STATUS.nego_fail`` is then 1, and it clears when a new round
+   starts after ``link_enable`` rises.
 
 Capabilities received while the link is up, and link down, take the link
-down, and negotiation restarts from step 1 while ``link_enable`` is set.
-When the link goes down for a local cause, the manager sends link down to
-the partner. Writes to ``CAP`` and ``PROTO`` while the link is up take effect
-at the next link initialization.
+down, and negotiation restarts from step 1 while ``link_enable`` is set. A
+link down received while the manager is idle starts nothing. When the link goes
+down for a local cause, the manager sends link down to the partner.
+``CAP`` writes take effect when ``link_enable`` next rises, ``PROTO``
+writes at the next link-up.
 
 Configuration channel
 ---------------------
@@ -769,7 +793,7 @@ Registers
      - ``[15:0]``
      - RO
      - 0
-     - replays started, saturating
+     - replays started, the one after Retrain included, saturating
    * - 0x0B
      - ``PROTO_ERRORS``
      - ``[15:0]``
@@ -780,8 +804,9 @@ Registers
 ``STATUS``: ``[1:0]`` FDI state, ``[2]`` link up, ``[3]`` 256-byte format,
 ``[4]`` retry, ``[6:5]`` lane map, ``[7]`` nego_fail.
 
-``REPLAY_TIMER`` and ``REPLAY_LIMIT`` take effect at once. Writes below the
-minimum store the minimum. A write to a read-only register, or to any other
+Bits outside a field read 0 and are ignored on write. ``REPLAY_TIMER`` and
+``REPLAY_LIMIT`` take effect at once. A write whose field value is below
+the minimum stores the minimum. A write to a read-only register, or to any other
 address, changes nothing and gets status 1. The counters clear only at a
 reset of the ``clk_link`` domain.
 
@@ -802,7 +827,8 @@ synchronizer per domain.
        domain returns to reset, ``CTRL.link_enable`` included. A level that
        says that the link domain was reset is held toward ``clk_sb`` until
        the sideband manager acknowledges it, however short the reset. The
-       manager then sends link down, drops link-up and waits for a new
+       manager then sends link down if the link was up or being negotiated,
+       drops link-up and waits for a new
        ``link_enable``. The link comes up again only through a new
        negotiation.
    * - ``rst_sb_n``

@@ -214,7 +214,10 @@ added there.
    before it" means the previous payload flit. *Unclear.*
 2. The number in a Nak is the last accepted number, as in an Ack. *Unclear*
    ("carries the same number").
-3. A delivery cancels a Nak that is scheduled and not yet sent. *Missing.*
+3. A delivery cancels a Nak that is scheduled and not yet sent. The models
+   cancel it. Interface and registers, Receive rules, lets such a Nak go out
+   once more with the new Ack number, which is what the RTL does and costs
+   at most one extra replay. The models leave that Nak out.
 4. A gap schedules a Nak if none is outstanding and clears the trust flag,
    as a CRC error does. *Unclear* ("treated as an error").
 5. An implicit flit dropped while the flag is clear is not an error event and
@@ -266,8 +269,8 @@ What the models leave out
 Failed half 0 and a restart
 ---------------------------
 
-Since ECO 1.1 a 256-byte flit takes its CRC error on half 0 as soon as half 0
-fails, so a Retrain that cuts off half 1 no longer hides the error. The
+A 256-byte flit takes its CRC error on half 0 as soon as half 0 fails, so
+a Retrain that cuts off half 1 no longer hides the error. The
 message model works on whole flits and reaches this case without a new rule. A
 corrupted flit is taken whole by ``receive flit``, which schedules the Nak,
 and ``retrain`` can fire before ``send Ack or Nak``. Retrain empties the
