@@ -345,16 +345,34 @@ view-check-case:
 .PHONY: view-check view-check-case
 
 # SIGN-OFF
-# The flow's and the checks' folders are emptied first, so the build goes to GDS from the sources alone. The
-# sign-off command and every own check then run even after one of them fails, and the summary gives the verdict
-# of each. The scan check reads the final netlist. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv, for the record check of later runs.
+# The flow's and the checks' folders are emptied first, so the build goes to GDS from the sources alone: release
+# 1.0 with its own ECO stages, then ECO 1.1 on the routed release database. The two configurations are signed off
+# one after the other: one sign-off with 8 cores took up to 30.7 GB of the machine's 47 GB, and two side by side
+# ran out of memory (run 21). The sign-off command and every own check then run even after one of them fails, and
+# the summary gives the verdict of each. The scan check reads the final netlist. signoff-release and signoff-eco1
+# are the two parts, for a run that is split: the first from a clean checkout, the second on its database.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
 SIGNOFF_OUT        := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS       ?=
 SIGNOFF_STATUS     := $(BUILD)/signoff/$(TOP)_steps
+ECO_SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)_eco1
+ECO_SIGNOFF_STATUS := $(BUILD)/signoff/$(TOP)_eco1_steps
+ECO_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
 OWN_CHECKS         := scan-shift reset-x clock-check hold-share slvt-share utilization-check view-check
+ECO_CHECK_VARS      = FLOW_OUT=$(ECO_FLOW) CHECKS_OUT=$(ECO_DIR)/checks VIEW_CHECK_OUT=$(ECO_DIR)/checks/view_check \
+                      SCAN_NETLIST=$(ECO_FLOW)/8_final.v RESET_NETLIST=$(ECO_FLOW)/synth/$(TOP).v
 
 signoff:
+	rm -rf $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_STATUS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	if [ "$$(cat $(SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	else echo "ECO 1.1 was not built: the release flow failed"; status=1; fi; \
+	exit $$status
+
+# The release configuration alone, from a clean checkout.
+signoff-release:
 	rm -rf $(FLOW_OUT) $(BUILD)/checks $(SIGNOFF_OUT) $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory final views > $(SIGNOFF_STATUS)/flow.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/flow.exit
@@ -369,7 +387,24 @@ signoff:
 	$(PYTHON) flow/checks/signoff_summary.py --status $(SIGNOFF_STATUS) --report $(SIGNOFF_OUT)/report.json \
 	  --pending signoff/pending --name $(TOP) $(OWN_CHECKS)
 
-.PHONY: signoff
+# ECO 1.1 alone, on a release database that is already built.
+signoff-eco1:
+	rm -rf $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_STATUS)
+	mkdir -p $(ECO_SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory eco-synth eco eco-views > $(ECO_SIGNOFF_STATUS)/flow.log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_STATUS)/flow.exit
+	if [ "$$(cat $(ECO_SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
+	  $(ECO_SIGNOFF) -j $(SIGNOFF_J) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) > $(ECO_SIGNOFF_STATUS)/signoff.log 2>&1; \
+	  echo $$? > $(ECO_SIGNOFF_STATUS)/signoff.exit; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(ECO_SIGNOFF_STATUS)/$$check.log 2>&1; \
+	    echo $$? > $(ECO_SIGNOFF_STATUS)/$$check.exit; \
+	  done; \
+	else tail -20 $(ECO_SIGNOFF_STATUS)/flow.log; fi
+	$(PYTHON) flow/checks/signoff_summary.py --status $(ECO_SIGNOFF_STATUS) --report $(ECO_SIGNOFF_OUT)/report.json \
+	  --pending signoff/pending --name $(TOP)_eco1 $(OWN_CHECKS)
+
+.PHONY: signoff signoff-release signoff-eco1
 
 # CONGESTION PICTURE
 CONGESTION_DEF ?= $(FLOW_OUT)/5_cts.def

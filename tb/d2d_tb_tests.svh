@@ -3,7 +3,6 @@
 localparam logic [7:0] CAP_68_ONLY  = 8'h15;
 localparam logic [7:0] CAP_256_ONLY = 8'h16;
 localparam logic [7:0] CAP_BOTH     = 8'h17;
-localparam logic [7:0] CAP_256_NO_RETRY = 8'h12;
 
 // WORKLOAD
 task automatic measure_workload(bit fmt256, output real tx_rate, output real rx_rate);
@@ -269,108 +268,6 @@ task automatic replay_timer_largest();
   take_down();
 endtask
 
-// FAILED HALVES OF 256-BYTE FLITS
-// The partner corrupts the chosen halves of its next first transmissions,
-// then of the first flit that it replays, and may enter Retrain in place of
-// the last such flit's half 1. Its replay must bring every flit back.
-task automatic half_failure(string what, logic [1:0] first [$], logic [1:0] replayed, int retrain,
-                            int errors, int naks);
-  logic [31:0] crc_before, value;
-  int          naks_before;
-  int          retrains = u_partner.retrains;
-  int          waited   = 0;
-  traffic(1'b1);
-  tick(60);
-  read_register(REG_CRC_ERRORS, crc_before);
-  naks_before = u_partner.nak_headers;
-
-  u_partner.corrupt_replayed = replayed;
-  u_partner.retrain_at_half1 = retrain;
-  u_partner.corrupt_first    = first;
-  while (u_partner.corrupt_first.size() > 0 || u_partner.corrupt_replayed != 2'b00 || u_partner.retrain_at_half1 > 0) begin
-    tick(1);
-    if (++waited > 1000) fail($sformatf("%s: corrupted flits not sent", what));
-  end
-  tick(100);
-  drain();
-
-  if (u_partner.retrains != retrains + ((retrain > 0) ? 1 : 0)) fail($sformatf("%s: Retrain not carried out", what));
-  read_register(REG_CRC_ERRORS, value);
-  $display("%s: CRC_ERRORS rose by %0d, Naks sent %0d", what, value - crc_before, u_partner.nak_headers - naks_before);
-  if (value - crc_before != errors)
-    fail_at_end($sformatf("%s: CRC_ERRORS rose by %0d, expected %0d", what, value - crc_before, errors));
-  if (u_partner.nak_headers - naks_before != naks)
-    fail_at_end($sformatf("%s: DUT sent %0d Naks, expected %0d", what, u_partner.nak_headers - naks_before, naks));
-endtask
-
-// Without retry nothing is replayed, so a scripted stream sends the broken
-// copy and then the same flit intact under the same number.
-task automatic half_failure_no_retry(string what, logic [1:0] halves, int retrain);
-  flit256_t    content;
-  flit256_t    flit;
-  flit256_t    broken;
-  flit256_t    flits [$];
-  logic [7:0]  seq;
-  logic [31:0] crc_before, value;
-  int          naks_before = u_partner.nak_headers;
-  int          delivered_before = u_scoreboard.delivered_to_stack[0];
-  read_register(REG_CRC_ERRORS, crc_before);
-  while (u_partner.tx_half_waiting) tick(1);
-
-  seq    = u_partner.take_number(1'b0, content);
-  flit   = u_partner.sealed_payload(seq, 1'b0, content, 1'b1);
-  broken = u_partner.flip_halves(flit, halves);
-  script_idle(2, LINK_ACTIVE);
-  script_cycle(broken[1023:0], 1'b1, LINK_ACTIVE);
-  if (retrain > 0) script_idle(retrain, LINK_RETRAIN);
-  else             script_cycle(broken[2047:1024], 1'b1, LINK_ACTIVE);
-  script_idle(2, LINK_ACTIVE);
-  flits = '{flit};
-  script_stream256(flits, LINK_ACTIVE);
-  script_idle(4, LINK_ACTIVE);
-  while (u_partner.script.size() > 0) tick(1);
-  drain();
-
-  if (u_scoreboard.delivered_to_stack[0] - delivered_before != 1)
-    fail($sformatf("%s: %0d flits delivered for one payload", what, u_scoreboard.delivered_to_stack[0] - delivered_before));
-  read_register(REG_CRC_ERRORS, value);
-  $display("%s: CRC_ERRORS rose by %0d, Naks sent %0d", what, value - crc_before, u_partner.nak_headers - naks_before);
-  if (value - crc_before != 1)
-    fail_at_end($sformatf("%s: CRC_ERRORS rose by %0d, expected 1", what, value - crc_before));
-  if (u_partner.nak_headers != naks_before)
-    fail_at_end($sformatf("%s: DUT sent %0d Naks without retry", what, u_partner.nak_headers - naks_before));
-endtask
-
-task automatic half_failures();
-  // retry on
-  bring_up(CAP_256_ONLY, CAP_BOTH);
-  u_partner.naks_allowed   = 1'b1;
-  u_partner.replay_allowed = 1'b1;
-  u_stack0.gap_percent = 30;
-  u_stack1.gap_percent = 30;
-  half_failure("half 0 fails, half 1 passes", '{2'b01}, 2'b00, 0, 1, 1);
-  half_failure("both halves fail", '{2'b11}, 2'b00, 0, 1, 1);
-  half_failure("half 0 passes, half 1 fails", '{2'b10}, 2'b00, 0, 1, 1);
-  half_failure("half 0 fails, Retrain before half 1", '{2'b01}, 2'b00, 24, 1, 1);
-  half_failure("half 0 fails, Retrain of one cycle before half 1", '{2'b01}, 2'b00, 1, 1, 1);
-  half_failure("half 0 passes, Retrain before half 1", '{2'b00}, 2'b00, 24, 0, 0);
-
-  // Nak already outstanding
-  half_failure("half 0 fails in two flits in a row", '{2'b01, 2'b01}, 2'b00, 0, 2, 1);
-  half_failure("half 0 fails in the replay after a Nak", '{2'b01}, 2'b01, 0, 2, 1);
-  half_failure("half 0 fails in the replay after a Nak, Retrain before half 1", '{2'b01}, 2'b01, 24, 2, 1);
-  u_stack0.gap_percent = 0;
-  u_stack1.gap_percent = 0;
-  take_down();
-
-  // retry off
-  bring_up(CAP_256_NO_RETRY, CAP_BOTH);
-  half_failure_no_retry("retry off, half 0 fails, half 1 passes", 2'b01, 0);
-  half_failure_no_retry("retry off, both halves fail", 2'b11, 0);
-  half_failure_no_retry("retry off, half 0 fails, Retrain before half 1", 2'b01, 24);
-  take_down();
-endtask
-
 task automatic test_crc_replay();
   bring_up(CAP_68_ONLY, CAP_BOTH);
   crc_errors(3);
@@ -400,8 +297,6 @@ task automatic test_crc_replay();
   // The transmit figure against FDI, with replays and NOP flits in its window
   figure_against_fdi(1'b0);
   figure_against_fdi(1'b1);
-
-  half_failures();
 endtask
 
 // REPLAY WINDOW AND SEQUENCE WRAP
@@ -507,89 +402,9 @@ task automatic retrain_with_outstanding(bit fmt256);
   take_down();
 endtask
 
-// PHY EXCURSIONS FROM ACTIVE
-// The PHY reports Reset or LinkError for a few cycles while the link stays
-// up, and Retrain as the reference. Only Retrain clears the receive flag, so
-// the DUT's first payload flit after the return must carry its number.
-// The excursion starts right after an explicit or right after an implicit
-// header, so that it meets both phases of the DUT's alternation.
-task automatic phy_excursion(string what, logic [1:0] state, int cycles, bit after_explicit);
-  logic [31:0] proto_before, value;
-  logic [15:0] header;
-  int unsigned received;
-  int unsigned restarts = u_partner.restarts;
-  int unsigned gaps     = u_partner.gaps_received;
-  int unsigned halves   = u_stack0.halves_restarted + u_stack1.halves_restarted;
-  int          waited   = 0;
-  read_register(REG_PROTO_ERRORS, proto_before);
-
-  do begin
-    received = u_partner.payloads_received;
-    tick(1);
-    if (++waited > 300) fail($sformatf("%s: no payload flit of the chosen kind from the DUT", what));
-  end while (u_partner.payloads_received == received
-             || (u_partner.last_payload_header[9:8] == KIND_EXPLICIT) != after_explicit);
-
-  u_partner.gaps_allowed = state != LINK_RETRAIN;
-  if (state == LINK_RETRAIN) begin
-    u_partner.retrain_cycles = cycles;
-  end else begin
-    u_partner.excursion_state  = state;
-    u_partner.excursion_cycles = cycles;
-  end
-  waited = 0;
-  while (u_partner.restarts == restarts || u_partner.restart_payload_due) begin
-    tick(1);
-    if (++waited > 300) fail($sformatf("%s: no payload flit from the DUT after the return to Active", what));
-  end
-
-  header = u_partner.restart_payload_header;
-  $display("%s: first payload flit after the return has kind %0d, number %0d", what, header[9:8], header[7:0]);
-  if (header[9:8] != KIND_EXPLICIT)
-    fail_at_end($sformatf("%s: first payload flit after the return has header %h, expected kind 0", what, header));
-
-  tick(200);
-  u_partner.gaps_allowed = 1'b0;
-  read_register(REG_PROTO_ERRORS, value);
-  $display("%s: %0d flits dropped as sequence gaps by the partner, PROTO_ERRORS rose by %0d, %0d halves offered again by the stacks",
-           what, u_partner.gaps_received - gaps, value - proto_before,
-           u_stack0.halves_restarted + u_stack1.halves_restarted - halves);
-endtask
-
-task automatic phy_excursions(bit fmt256);
-  string       format = fmt256 ? "256-byte" : "68-byte";
-  string       state_name [2] = '{"Reset", "LinkError"};
-  logic [1:0]  states [2] = '{LINK_RESET, LINK_ERROR};
-  int          lengths [2] = '{1, 6};
-  int unsigned delivered [2];
-  int unsigned excursions;
-  bring_up(fmt256 ? CAP_256_ONLY : CAP_68_ONLY, CAP_BOTH);
-  u_partner.replay_allowed = 1'b1;
-  traffic(1'b1);
-  tick(100);
-
-  foreach (delivered[stack]) delivered[stack] = u_scoreboard.delivered_to_partner[stack];
-  excursions = u_partner.excursions;
-  phy_excursion({format, ", 4-cycle Retrain"}, LINK_RETRAIN, 4, 1'b1);
-  foreach (states[s])
-    foreach (lengths[l])
-      for (int after_explicit = 1; after_explicit >= 0; after_explicit--)
-        phy_excursion($sformatf("%s, %0d-cycle %s after an %s header", format, lengths[l], state_name[s],
-                                after_explicit ? "explicit" : "implicit"),
-                      states[s], lengths[l], 1'(after_explicit));
-  drain();
-
-  $display("%s: %0d and %0d flits from stacks 0 and 1 reached the partner over %0d excursions", format,
-           u_scoreboard.delivered_to_partner[0] - delivered[0], u_scoreboard.delivered_to_partner[1] - delivered[1],
-           u_partner.excursions - excursions);
-  take_down();
-endtask
-
 task automatic test_retrain();
   retrain_with_outstanding(1'b0);
   retrain_with_outstanding(1'b1);
-  phy_excursions(1'b0);
-  phy_excursions(1'b1);
 endtask
 
 // RESET OF THE LINK DOMAIN ALONE

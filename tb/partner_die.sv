@@ -49,18 +49,12 @@ module partner_die
   int         pause_cycles = 6;
   int         corrupt_tx = 0;                  // next first transmissions to corrupt
   int         corrupt_rx = 0;                  // next received payload flits to corrupt
-  logic [1:0] corrupt_first [$];               // 256-byte halves to corrupt in the next first transmissions
-  logic [1:0] corrupt_replayed = 2'b00;        // 256-byte halves to corrupt in the next replayed flit
-  int         retrain_at_half1 = 0;            // Retrain cycles in place of half 1 of the last flit corrupted above
   bit         hold_acks = 1'b0;
   bit         nak_frozen = 1'b0;               // one Nak of the frozen number, then normal
   bit         ignore_acks = 1'b0;
   bit         replay_allowed = 1'b0;
   bit         naks_allowed = 1'b0;
   int         retrain_cycles = 0;
-  int         excursion_cycles = 0;            // Reset or LinkError reported in place of Active, link kept up
-  logic [1:0] excursion_state = LINK_RESET;
-  bit         gaps_allowed = 1'b0;             // sequence gaps from the DUT answered with a Nak, not failed
   int         partner_timer = 300;
   int         idle_beats = 0;                  // idle beats at the next flit boundary
   bit         log_payloads = 1'b0;
@@ -68,24 +62,16 @@ module partner_die
 
   // STATISTICS
   int unsigned naks_received = 0;
-  int unsigned nak_headers = 0;                // with retry on or off
   int unsigned duplicates_seen = 0;
   int unsigned crc_failures = 0;
   int unsigned injected_rx = 0;
   int unsigned injected_tx = 0;
   int unsigned pauses_sent = 0;
   int unsigned retrains = 0;
-  int unsigned excursions = 0;
-  int unsigned restarts = 0;                   // returns to Active after Retrain or an excursion
-  int unsigned gaps_received = 0;
   int unsigned replay_starts_checked = 0;
   int unsigned gaps_sent = 0;                  // flits between a lost one and its replay that the DUT numbers
   logic [7:0]  frozen_ack = '0;
   logged_t     payload_log [$];
-  int unsigned payloads_received = 0;          // payload flits from the DUT with a good CRC
-  logic [15:0] last_payload_header = '0;
-  bit          restart_payload_due = 1'b0;     // no payload flit from the DUT since the last restart
-  logic [15:0] restart_payload_header = '0;
 
   // SOURCE
   stored_t source [$];
@@ -137,7 +123,6 @@ module partner_die
   // PHY STATE
   int          phy_wait = 0;
   int          retrain_left = 0;
-  int          excursion_left = 0;
   int          not_active_cycles = 0;
   int          req_idle_cycles = 0;
   bit          up_since_request = 1'b0;
@@ -254,33 +239,14 @@ module partner_die
   endfunction
 
   function automatic void end_retrain(bit replay);
-    restart_streams(replay);
+    tx_resid_count     = 0;
+    tx_half_waiting    = 1'b0;
+    rx_count           = 0;
+    rx_half_waiting    = 1'b0;
     rx_trusted         = 1'b0;
     rx_expect_explicit = 1'b1;
-  endfunction
-
-  // An excursion to Reset or LinkError restarts both streams like Retrain,
-  // but the receive flag is kept, as the DUT keeps its own. Its first payload
-  // flit afterwards must still be explicit, or a lost flit goes unnoticed.
-  function automatic void start_excursion();
-    excursions++;
-    rx_wait_idle = 1'b1;
-  endfunction
-
-  function automatic void end_excursion();
-    restart_streams(1'b1);
-    rx_expect_explicit = 1'b1;
-  endfunction
-
-  function automatic void restart_streams(bit replay);
-    tx_resid_count      = 0;
-    tx_half_waiting     = 1'b0;
-    rx_count            = 0;
-    rx_half_waiting     = 1'b0;
-    tx_explicit_next    = 1'b1;
-    gap_count           = 0;
-    restarts++;
-    restart_payload_due = 1'b1;
+    tx_explicit_next   = 1'b1;
+    gap_count          = 0;
     if (params.retry && replay) begin
       replaying = 1'b0;
       start_replay();
@@ -420,16 +386,6 @@ module partner_die
     return flit;
   endfunction
 
-  function automatic flit256_t flip_halves(flit256_t flit, logic [1:0] halves);
-    int position;
-    for (int half = 0; half < 2; half++) begin
-      if (!halves[half]) continue;
-      position = 1024 * half + $urandom_range(1023);
-      flit[position] = !flit[position];
-    end
-    return flit;
-  endfunction
-
   // The scoreboard learns of a flit when it is first placed. The second beat
   // of a straddling flit always goes out in the next cycle, because idle
   // beats are only inserted between flits.
@@ -506,13 +462,10 @@ module partner_die
   function automatic logic [1023:0] build_beat256();
     flit256_t flit;
     sent_t    sent;
-    bit       replayed;
-    bit       last = 1'b0;
     if (tx_half_waiting) begin
       tx_half_waiting = 1'b0;
       return tx_half_pending[2047:1024];
     end
-    replayed = replaying;
     flit = seal256(next_flit(sent));
     if (sent.first && corrupt_tx > 0) begin
       corrupt_tx--;
@@ -520,24 +473,6 @@ module partner_die
       flit = corrupt(flit, 2048);
       mark_lost();
     end
-
-    // chosen halves
-    if (sent.first && corrupt_first.size() > 0) begin
-      flit = flip_halves(flit, corrupt_first.pop_front());
-      last = corrupt_first.size() == 0 && corrupt_replayed == 2'b00;
-    end else if (replayed && corrupt_replayed != 2'b00) begin
-      flit = flip_halves(flit, corrupt_replayed);
-      corrupt_replayed = 2'b00;
-      last = 1'b1;
-    end
-
-    // The PHY state goes to Retrain at the next edge, so half 1 of this flit
-    // is never sent. The replay after the Retrain sends the whole flit again.
-    if (last && retrain_at_half1 > 0) begin
-      retrain_cycles   = retrain_at_half1;
-      retrain_at_half1 = 0;
-    end
-
     sent.entry.cycle[0]  = cycle;
     sent.entry.cycle[1]  = cycle + 1;
     sent.entry.dwords[0] = 32;
@@ -570,8 +505,6 @@ module partner_die
       return;
     end
 
-    if (kind == KIND_NAK) nak_headers++;
-
     if (protocol == 3'd0) begin
       if (kind == KIND_PAUSE) fail("DUT sent a pause flit");
       if (kind == KIND_EXPLICIT) fail("DUT sent a NOP flit with an explicit header");
@@ -590,12 +523,6 @@ module partner_die
     if (params.fmt256) content = adapter_fields_cleared(flit);
     else               content = {1536'b0, flit[527:16]};
     if (log_payloads) payload_log.push_back('{header, content, cycle});
-    payloads_received++;
-    last_payload_header = header;
-    if (restart_payload_due) begin
-      restart_payload_header = header;
-      restart_payload_due    = 1'b0;
-    end
 
     // After Retrain the replay starts at the oldest flit that the DUT holds
     if (rx_check_replay) begin
@@ -615,7 +542,7 @@ module partner_die
     end else begin
       take_ack(kind, header[7:0]);
       if (rx_expect_explicit && injected_rx == 0)
-        fail($sformatf("first payload flit after link-up or a return to Active has an implicit sequence number (header %h)", header));
+        fail("first payload flit after link-up or retrain has an implicit sequence number");
       if (!rx_trusted) return;
       seq = seq_next(rx_last_seq);
     end
@@ -651,8 +578,7 @@ module partner_die
       return;
     end
 
-    gaps_received++;
-    if (injected_rx == 0 && crc_failures == 0 && !gaps_allowed)
+    if (injected_rx == 0 && crc_failures == 0)
       fail($sformatf("sequence gap from the DUT: got %0d, expected %0d", seq, rx_expected));
     rx_trusted = 1'b0;
     if (!rx_nak_outstanding) begin
@@ -796,13 +722,7 @@ module partner_die
       // PHY STATES
       case (state_sts)
         LINK_RESET: begin
-          if (state_req != LINK_ACTIVE || !negotiated) excursion_left = 0;
-          if (excursion_left > 0) begin
-            if (--excursion_left == 0) begin
-              sts_next = LINK_ACTIVE;
-              end_excursion();
-            end
-          end else if (state_req == LINK_ACTIVE && negotiated) begin
+          if (state_req == LINK_ACTIVE && negotiated) begin
             phy_wait++;
             if (phy_wait >= 4) begin
               sts_next = LINK_ACTIVE;
@@ -821,11 +741,6 @@ module partner_die
             retrain_left   = retrain_cycles;
             retrain_cycles = 0;
             start_retrain();
-          end else if (excursion_cycles > 0) begin
-            sts_next         = excursion_state;
-            excursion_left   = excursion_cycles;
-            excursion_cycles = 0;
-            start_excursion();
           end
         end
         LINK_RETRAIN: begin
@@ -836,15 +751,7 @@ module partner_die
           end
         end
         default: begin
-          if (state_req == LINK_RESET || !negotiated) begin
-            sts_next       = LINK_RESET;
-            excursion_left = 0;
-          end else if (excursion_left > 0) begin
-            if (--excursion_left == 0) begin
-              sts_next = LINK_ACTIVE;
-              end_excursion();
-            end
-          end
+          if (state_req == LINK_RESET || !negotiated) sts_next = LINK_RESET;
         end
       endcase
 

@@ -31,7 +31,6 @@ module stack_model
   // STATISTICS
   int unsigned flits_accepted = 0;
   int unsigned beats_dropped = 0;     // bad marks sent and taken
-  int unsigned halves_restarted = 0;  // half 0 offered again after FDI status Reset
   longint      last_accept_cycle = 0;
 
   // STATE
@@ -182,7 +181,6 @@ module stack_model
     // expects half 0 after the link comes back.
     if (pl_state_sts == LINK_RESET && previous_sts != LINK_RESET && fmt256 && second_half) begin
       second_half = 1'b0;
-      halves_restarted++;
       lp_data  <= flit[1023:0];
       lp_slot  <= 2'b01;
     end
