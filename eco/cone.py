@@ -22,6 +22,9 @@ parser.add_argument("--tcl", help="edit script for the routed database")
 parser.add_argument("--verilog", help="patched copy of the database netlist")
 parser.add_argument("--scope", action="append", default=[],
                     help="instance path whose registers are proved unchanged rather than simulated")
+parser.add_argument("--beside", action="append", default=[], metavar="NEW=OLD",
+                    help="a register that only the new netlist has, and the register whose clock, scan enable and "
+                         "place in the scan chain it shares")
 parser.add_argument("--work", required=True, help="folder for the proofs")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -201,6 +204,8 @@ synth_value = simulator(synth)
 # the clock tree, which this script does not make.
 roots = {}
 scoped = []
+beside = dict(pair.split("=", 1) for pair in args.beside)
+added = {}
 for name, (master, connections) in synth.cells.items():
     if master.startswith("ICG") and "ENA" in connections:
         if name in database.cells and synth_value(connections["ENA"]) != database_value(database.cells[name][1]["ENA"]):
@@ -209,7 +214,11 @@ for name, (master, connections) in synth.cells.items():
     if not is_flop(master) or "D" not in connections:
         continue
     if name not in database.cells:
-        sys.exit(f"CONE FAIL register {name} is not in the database")
+        if name not in beside or beside[name] not in database.cells:
+            sys.exit(f"CONE FAIL register {name} is not in the database, and no register to stand beside is given")
+        added[name] = beside[name]
+        roots[name] = connections["D"]
+        continue
     if synth_value(connections["D"]) != database_value(database.cells[name][1]["D"]):
         roots[name] = connections["D"]
     elif any(name.startswith(scope) for scope in args.scope):
@@ -279,6 +288,17 @@ def prove(claims):
     for claim in claims:
         synth_net, database_net, inverted = claim
         index = len(batch)
+        if isinstance(database_net, tuple):
+            # A gated claim: the old input and one more net of the database, joined by an AND or an OR.
+            operator, old_net, gate_net = database_net
+            pair = [cone_module(synth, synth_net, f"new_{index}", False),
+                    cone_module(database, old_net, f"old_{index}_a", False),
+                    cone_module(database, gate_net, f"old_{index}_b", inverted),
+                    (f"old_{index}", "  wire a, b;", f"  old_{index}_a ua (PORTS, .y(a));\n  old_{index}_b ub (PORTS, .y(b));",
+                     f"  assign y = a {'&' if operator == 'and' else '|'} b;", set())]
+            batch.append(claim)
+            modules.append(pair)
+            continue
         pair = [cone_module(synth, synth_net, f"new_{index}", False),
                 cone_module(database, database_net, f"old_{index}", inverted)]
         # Two cones written alike are equal without a proof, as for a register fed straight from another.
@@ -301,8 +321,11 @@ def prove(claims):
         text = ""
         for index in indices:
             pair = modules[index]
-            inputs = "".join(f"input {port}, " for port in sorted(pair[0][4] | pair[1][4]))
+            ports = sorted(set().union(*(module[4] for module in pair)))
+            inputs = "".join(f"input {port}, " for port in ports)
+            connections = ", ".join(f".{port}({port})" for port in ports)
             for name, declarations, body, output, used in pair:
+                body = body.replace("PORTS, ", connections + ", " if ports else "")
                 text += f"module {name} ({inputs}output y);\n{declarations}\n{body}\n{output}\nendmodule\n"
         cones = os.path.join(args.work, f"cones_{chunk}.v")
         with open(cones, "w") as handle:
@@ -376,9 +399,57 @@ def nearest(nets, target):
     return min(nets, key=distance)
 
 
+def span(net, target):
+    x, y = places.get(database.driver[net][0], (10 ** 12, 10 ** 12))
+    return abs(x - target[0]) + abs(y - target[1])
+
+
+detour = 20 * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.def_file).read()).group(1)) if args.def_file else 0
+
+
 def named(net):
     return not re.fullmatch(r"_\d+_", net) and net in database.names
 
+
+# GATED INPUTS
+# Where a register's new input is its old input ANDed or ORed with one net of the database (or its complement), a
+# single gate by the register replaces the cone, so that the change touches nothing else of the old logic. The net
+# is the nearest that the patterns allow, and the gate is proved like every match.
+gated = {}
+for register, root in roots.items():
+    if register in added:
+        continue
+    old_net = database.cells[register][1]["D"]
+    old = database_value(old_net)
+    new = synth_value(root)
+    target = places.get(register, (0, 0))
+    for operator in ("and", "or"):
+        care = old if operator == "and" else mask ^ old
+        if (new ^ old) & ~care & mask or bin(care).count("1") < least:
+            continue
+        want = new & care
+        candidates = []
+        for pattern, nets in by_pattern.items():
+            if pattern & care == want:
+                candidates += [(net, False) for net in nets if net != old_net]
+            elif (mask ^ pattern) & care == want:
+                candidates += [(net, True) for net in nets if net != old_net]
+        if not candidates:
+            continue
+        def distance(item):
+            x, y = places.get(database.driver[item[0]][0], (10 ** 12, 10 ** 12))
+            return (item[1], abs(x - target[0]) + abs(y - target[1]))
+        choices = sorted(candidates, key=distance)[:4]
+        held = prove([(root, (operator, old_net, net), invert) for net, invert in choices])
+        for net, invert in choices:
+            if (root, (operator, old_net, net), invert) in held:
+                gated[register] = (operator, old_net, net, invert)
+                break
+        if register in gated:
+            break
+for register in gated:
+    del roots[register]
+print(f"CONE gated inputs: {len(gated)}")
 
 # CONES
 # A cone stops at a net that the patterns match in the database. Each such match is then proved, and a cone is
@@ -412,7 +483,15 @@ while True:
             master, connections = synth.cells[name]
             pattern = synth_value(net)
             if pattern in by_pattern and (net, False) not in refuted:
-                reused[net] = nearest(by_pattern[pattern], target)
+                # A complement standing much nearer is taken with an inverter instead, since a signal spread over
+                # the die (a reset) may have no copy of this sense near the register.
+                source = nearest(by_pattern[pattern], target)
+                if mask ^ pattern in by_pattern and (net, True) not in refuted:
+                    opposite = nearest(by_pattern[mask ^ pattern], target)
+                    if span(opposite, target) + detour < span(source, target):
+                        inverted[net] = opposite
+                        continue
+                reused[net] = source
                 continue
             if is_state(master, pin):
                 leaves[net] = (name, pin)
@@ -448,6 +527,8 @@ def database_net(net):
     if net in leaves:
         leaf = leaves[net]
         if isinstance(leaf, tuple):
+            if leaf[0] in added:
+                return None
             return database.cells[leaf[0]][1][leaf[1]]
         return leaf
     return None
@@ -479,6 +560,118 @@ registers = {}
 for register, root in roots.items():
     old = database_net(root)
     registers[register] = ("old", old) if old is not None else ("new", new_net(root))
+for index, (register, (operator, old_net, net, invert)) in enumerate(sorted(gated.items())):
+    source = ("old", net)
+    if invert:
+        source = ("new", f"{args.prefix}_gate_net_{index}_n")
+        gates.append(("INVx1_ASAP7_75t_L", f"{args.prefix}_gate_inverter_{index}", {"A": ("old", net), "Y": source}))
+    output = ("new", f"{args.prefix}_gate_net_{index}")
+    master = "AND2x2_ASAP7_75t_L" if operator == "and" else "OR2x2_ASAP7_75t_L"
+    gates.append((master, f"{args.prefix}_gate_{index}", {"A": ("old", old_net), "B": source, "Y": output}))
+    registers[register] = output
+
+
+# NEW REGISTERS
+# A new register takes the clock of the register that it stands beside. In a scan-stitched database it is a scan
+# flop of that register's kind on the same scan enable, and it enters the chain just ahead of the flop that follows
+# that register, whose scan input it now drives.
+def chain_successor(register):
+    stack = [database.cells[register][1]["QN"]]
+    seen = set()
+    found = []
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for owner, pin in database.loads.get(net, []):
+            master = database.cells[owner][0]
+            if pin == "SI" and is_flop(master):
+                found.append((owner, net))
+            elif pin == "A" and re.match(r"(BUF|HB\d|INV)", master) and "Y" in database.cells[owner][1]:
+                stack.append(database.cells[owner][1]["Y"])
+    if len(found) != 1:
+        sys.exit(f"CONE FAIL the scan chain after {register} leads to {len(found)} scan inputs")
+    return found[0]
+
+
+added_gates = []
+relinks = []
+for register, neighbour in sorted(added.items()):
+    master, connections = synth.cells[register]
+    neighbour_master, neighbour_pins = database.cells[neighbour]
+    pins = {"CLK": ("old", neighbour_pins["CLK"]), "D": registers[register]}
+    for pin, net in connections.items():
+        if pin in outputs.get(master, ()):
+            pins[pin] = ("new", new_net(net))
+    if "SI" in neighbour_pins:
+        successor, link = chain_successor(neighbour)
+        master = neighbour_master
+        pins["SE"] = ("old", neighbour_pins["SE"])
+        pins["SI"] = ("old", link)
+        relinks.append((successor, pins["QN"]))
+    added_gates.append((master, register, pins))
+
+# FIRST PLACES
+# Each new gate starts at the mean place of the registers that it feeds, and a new register at the place of the
+# register that it stands beside, so that a cone stays by its registers and the long wires are its inputs.
+drivers = {}
+for master, name, pins in gates:
+    for pin, (kind, net) in pins.items():
+        if kind == "new" and pin in outputs.get(master, ()):
+            drivers[net] = (name, pins, master)
+hints = {}
+for register, (kind, net) in registers.items():
+    target = places.get(added.get(register, register))
+    if target is None:
+        continue
+    if register in added:
+        hints.setdefault(register, []).append(target)
+    stack = [net] if kind == "new" else []
+    seen_gates = set()
+    while stack:
+        current = stack.pop()
+        if current not in drivers:
+            continue
+        name, pins, master = drivers[current]
+        if name in seen_gates:
+            continue
+        seen_gates.add(name)
+        hints.setdefault(name, []).append(target)
+        for pin, (other_kind, other_net) in pins.items():
+            if other_kind == "new" and pin not in outputs.get(master, ()):
+                stack.append(other_net)
+
+# NEAREST COPIES
+# A net that several cones share was matched once, near the register traced first, which can be across the die
+# from another register that reads it (a reset). Each gate now takes the copy of that function nearest its own
+# first place, proved equal like every match.
+if args.def_file:
+    synth_of = {source: (net, False) for net, source in reused.items()}
+    synth_of.update({source: (net, True) for net, source in inverted.items()})
+    moves = []
+    for master, name, pins in gates:
+        if name not in hints:
+            continue
+        targets = hints[name]
+        place = (sum(t[0] for t in targets) // len(targets), sum(t[1] for t in targets) // len(targets))
+        for pin, (kind, net) in pins.items():
+            if kind != "old" or pin in outputs.get(master, ()) or net not in synth_of:
+                continue
+            copies = by_pattern.get(database_value(net), [])
+            if not copies:
+                continue
+            best = nearest(copies, place)
+            if best != net and span(best, place) + detour < span(net, place):
+                moves.append((pins, pin, net, best))
+    claims = {(synth_of[net][0], best, synth_of[net][1]) for pins, pin, net, best in moves}
+    held = prove(sorted(claims)) if claims else set()
+    moved = 0
+    for pins, pin, net, best in moves:
+        if (synth_of[net][0], best, synth_of[net][1]) in held:
+            pins[pin] = ("old", best)
+            moved += 1
+    print(f"CONE gate inputs moved to a nearer copy: {moved} of {len(moves)}")
 
 # EDIT SCRIPT
 if args.tcl:
@@ -489,6 +682,7 @@ if args.tcl:
         "set block [ord::get_db_block]",
         "set eco_insts {}",
         "set eco_nets {}",
+        "set eco_relinked {}",
         "",
         "# NETS",
         "proc eco_net {name} {",
@@ -508,15 +702,34 @@ if args.tcl:
         lines.append(f"lappend eco_insts {name}")
         for pin, (kind, net) in pins.items():
             lines.append(f"[$inst findITerm {pin}] connect {tcl_net(kind, net)}")
+    for master, name, pins in added_gates:
+        lines.append(f"set inst [odb::dbInst_create $block [[ord::get_db] findMaster {master}] {{{name}}}]")
+        lines.append(f"lappend eco_insts {{{name}}}")
+        for pin, (kind, net) in pins.items():
+            lines.append(f"[$inst findITerm {pin}] connect {tcl_net(kind, net)}")
+    for successor, (kind, net) in relinks:
+        lines.append(f"set iterm [[$block findInst {{{successor}}}] findITerm SI]")
+        lines.append("lappend eco_relinked [[$iterm getNet] getName]")
+        lines.append("$iterm disconnect")
+        lines.append(f"$iterm connect {tcl_net(kind, net)}")
     lines.append("")
     # The old D net of each register is cut, and the stage script sweeps the gates that nothing reads any more.
     lines.append("# REGISTERS")
     lines.append("set eco_cut {}")
     for register, (kind, net) in registers.items():
+        if register in added:
+            continue
         lines.append(f"set iterm [[$block findInst {{{register}}}] findITerm D]")
         lines.append("lappend eco_cut [[$iterm getNet] getName]")
         lines.append("$iterm disconnect")
         lines.append(f"$iterm connect {tcl_net(kind, net)}")
+    lines.append("")
+    lines.append("# FIRST PLACES")
+    lines.append("set eco_hint [dict create]")
+    for name, targets in sorted(hints.items()):
+        x = sum(target[0] for target in targets) // len(targets)
+        y = sum(target[1] for target in targets) // len(targets)
+        lines.append(f"dict set eco_hint {{{name}}} {{{x} {y}}}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -532,7 +745,7 @@ if args.verilog:
     for register, (kind, net) in registers.items():
         if kind == "old":
             loads[net] = loads.get(net, 0) + 1
-    queue = [database.cells[register][1]["D"] for register in registers]
+    queue = [database.cells[register][1]["D"] for register in registers if register not in added]
     for net in queue:
         loads[net] -= 1
     while queue:
@@ -558,6 +771,8 @@ if args.verilog:
     for name in removed:
         edits.append((database.spans[name], ""))
     for register, (kind, net) in registers.items():
+        if register in added:
+            continue
         start, end = database.spans[register]
         text = database.text[start:end]
         old = re.escape(database.token(database.cells[register][1]["D"]).strip())
@@ -565,8 +780,18 @@ if args.verilog:
         if count != 1:
             sys.exit(f"CONE FAIL the D pin of {register} is not found in the netlist")
         edits.append(((start, end), text))
-    declarations = "".join(f"  wire {net};\n" for net in sorted(set(net_names.values()) | {new_net(n) for n in constants}))
+    gate_nets = {net for master, name, pins in gates for kind, net in pins.values() if kind == "new"}
+    declarations = "".join(f"  wire {net};\n" for net in sorted(set(net_names.values()) | {new_net(n) for n in constants} | gate_nets))
     instances = ""
+    for register, neighbour in sorted(added.items()):
+        master, connections = synth.cells[register]
+        pins = {"CLK": ("old", database.cells[neighbour][1]["CLK"]), "D": registers[register]}
+        for pin, net in connections.items():
+            if pin in outputs.get(master, ()):
+                pins[pin] = ("new", new_net(net))
+        connections = ", ".join(f".{pin}({token(kind, net)})" for pin, (kind, net) in pins.items())
+        escaped = "\\" + register + " " if re.search(r"[^\w]", register) else register
+        instances += f"  {master} {escaped} ({connections});\n"
     for master, name, pins in gates:
         connections = ", ".join(f".{pin}({token(kind, net)})" for pin, (kind, net) in pins.items())
         instances += f"  {master} {name} ({connections});\n"
@@ -586,6 +811,8 @@ for name in cone:
     masters[synth.cells[name][0]] = masters.get(synth.cells[name][0], 0) + 1
 with open(args.report, "w") as handle:
     handle.write(f"CONE registers {len(roots)}\n")
+    handle.write(f"CONE registers added {len(added)}\n")
+    handle.write(f"CONE registers gated {len(gated)}\n")
     handle.write(f"CONE gates {len(cone)}\n")
     handle.write(f"CONE inverters {len(inverted)}\n")
     handle.write(f"CONE tie cells {len(constants)}\n")

@@ -79,8 +79,9 @@ proc eco_slots {names position report} {
 # Only the given nets are routed again. The router shifts the wires of nearby nets to make way, even under
 # dont_touch, so every net whose wires come within a few microns of a touched net's pins' box is held as a special net
 # for the route, with its shapes copied into special wires, which the router takes as fixed. The copies are removed
-# afterwards, and each held net must come back with its wire unchanged.
-proc eco_route {names report drc} {
+# afterwards, and each held net must come back with its wire unchanged. A wire that crosses one of the given cells
+# would leave its pins without access, so that net is not held, and the router may move it.
+proc eco_route {names report drc {cells {}}} {
   global signal_layer_min signal_layer_max
   set block [ord::get_db_block]
   set touched [dict create]
@@ -115,8 +116,23 @@ proc eco_route {names report drc} {
   # HELD NETS
   set held {}
   set lengths [dict create]
+  # The cells' boxes are kept in bins of 10 um, so that each wire shape is compared with the few cells near it.
+  set bin [ord::microns_to_dbu 10.0]
+  set cell_bins [dict create]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend cell_bins "$bx $by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
+  set crossing 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
@@ -131,6 +147,30 @@ proc eco_route {names report drc} {
       }
     }
     if {!$near} continue
+    set over 0
+    $shapes begin $wire
+    while {!$over && [$shapes next $shape]} {
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set bx [expr {$x0 / $bin}]} {!$over && $bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {!$over && $by <= $y1 / $bin} {incr by} {
+          if {![dict exists $cell_bins "$bx $by"]} continue
+          foreach cell [dict get $cell_bins "$bx $by"] {
+            lassign $cell cx0 cy0 cx1 cy1
+            if {$x1 > $cx0 && $x0 < $cx1 && $y1 > $cy0 && $y0 < $cy1} {
+              set over 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$over} {
+      incr crossing
+      continue
+    }
     set copy [odb::dbSWire_create $net ROUTED]
     $shapes begin $wire
     while {[$shapes next $shape]} {
@@ -152,7 +192,7 @@ proc eco_route {names report drc} {
     $net setSpecial
     lappend held $net
   }
-  puts "ECO [llength $held] nearby nets held as special nets"
+  puts "ECO [llength $held] nearby nets held as special nets, $crossing nets over the new cells left free"
 
   # The router's closing check counts each copied via against its own net's wire as a cut short. Those counts are
   # not real, and the final stage checks the layout again without the copies.

@@ -115,6 +115,9 @@ for {set round 0} {$round < 20} {incr round} {
     if {$total} { dict set position $name [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]] }
   }
 }
+# A gate whose registers are known starts by them instead: the mean above drifts toward far sources, and a cone
+# spread along that wire missed setup by 138 ps.
+dict for {name place} $eco_hint { dict set position $name $place }
 foreach name $eco_insts {
   lassign [dict get $position $name] x y
   set inst [$block findInst $name]
@@ -145,11 +148,12 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $standing]
+# A new register joins a clock net of the tree, which stays held.
 set open_nets [dict create]
 foreach name $eco_insts {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set open_nets [$net getName] 1 }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { dict set open_nets [$net getName] 1 }
   }
 }
 set held_nets {}
@@ -202,6 +206,6 @@ foreach name $eco_insts {
   }
 }
 foreach name [concat $eco_cut $lost] { dict set touched $name 1 }
-eco_route [dict keys $touched] $out/cone_rerouted_nets.txt $out/reports/cone_drc.rpt
+eco_route [dict keys $touched] $out/cone_rerouted_nets.txt $out/reports/cone_drc.rpt $eco_insts
 
 write_db $out/8_cone.odb

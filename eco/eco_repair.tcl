@@ -48,7 +48,7 @@ if {$setup < $eco_setup_margin || $hold < 0} {
   foreach name [dict keys $new_masters] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
       set pins {}
       foreach other [$net getITerms] { lappend pins [[$other getInst] getName]/[[$other getMTerm] getName] }
       dict set open_nets [$net getName] [lsort $pins]
@@ -99,7 +99,7 @@ if {$setup < $eco_setup_margin || $hold < 0} {
     foreach other [$net getITerms] { lappend now [[$other getInst] getName]/[[$other getMTerm] getName] }
     if {[lsort $now] ne $pins} { dict set touched $name 1 }
   }
-  eco_route [dict keys $touched] $out/repair_rerouted_nets.txt $out/reports/repair_drc.rpt
+  eco_route [dict keys $touched] $out/repair_rerouted_nets.txt $out/reports/repair_drc.rpt $moving
 } else {
   puts "ECO nothing to repair"
 }

@@ -7,7 +7,7 @@ read_db $out/8_repair.odb
 set block [ord::get_db_block]
 
 # FILL
-filler_placement -prefix ECO1_FILL_ $fill_cells
+filler_placement -prefix ECO_FILL_ $fill_cells
 global_connect
 check_placement -verbose
 
