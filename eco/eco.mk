@@ -1,10 +1,10 @@
-# ECO 1
-# The released RTL and bench stay as they are. The change is a pair of patches, applied here to a copy whose own
-# design description points into it.
-ECO_DIR     := $(BUILD)/eco1
+# ECO 1.2
+# The released RTL and bench stay as they are. The changes are patches, applied here in order to a copy whose own
+# design description points into it: ECO 1.1's receive change, then ECO 1.2's four fixes.
+ECO_DIR     := $(BUILD)/eco2
 ECO_SRC     := $(ECO_DIR)/src
 ECO_FLOW    := $(ECO_DIR)/flow
-ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch
 
 .PHONY: eco-copy eco-synth
 
@@ -30,23 +30,31 @@ ECO_LIBS  := $(SLOW_LIBS) $(subst _LVT_,_SLVT_,$(filter %_LVT_SS_nldm_211120.lib
 ECO_ENV   := ECO_START=$(abspath $(ECO_START)) ECO_OUT=$(abspath $(ECO_FLOW))
 ECO_FLOW_ENV := FLOW_OUT=$(abspath $(ECO_FLOW)) DESIGN_TOP=$(TOP)
 
-# The patch changes retry_rx alone, whose registers are proved unchanged or taken as changed. A register
-# elsewhere could change only through its outputs, and simulation and the equivalence check cover those.
-ECO_SCOPE := u_rx.u_retry.
+# The patches change retry_rx, retry_tx, the receive output registers, the sideband manager and the registers
+# block, whose registers are proved unchanged or taken as changed. A register elsewhere could change only through
+# their outputs, and simulation and the equivalence check cover those. The second gap of a beat needs a register
+# that the release lacks, by the sequence check that feeds it, and a second one at the registers block 265 um away,
+# which the count reads. Each takes the clock, scan enable and chain place of a register beside it: the Nak request
+# and the count's lowest bit. With one register at either end, the input or the count missed setup by 197 ps or
+# 429 ps (run 23).
+ECO_SCOPES := u_rx.u_retry. u_rx.u_egress u_tx.u_retry. u_sb. u_cfg.
+ECO_BESIDE := u_rx.u_retry.rx_second_gap$$_DFF_P_=u_rx.u_retry.rx_nak_req$$_DFF_P_ \
+              u_cfg.second_gap$$_DFF_P_=u_cfg.proto_error_count[0]$$_DFF_P_
+ECO_CONE   := $(addprefix --scope ,$(ECO_SCOPES)) $(foreach pair,$(ECO_BESIDE),--beside '$(pair)') --prefix eco2
 
 $(ECO_FLOW)/cone.tcl: $(ECO_SYNTH) $(FLOW_OUT)/8_final.v $(FLOW_OUT)/8_final.def eco/cone.py
 	mkdir -p $(@D)
-	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/8_final.v --def $(FLOW_OUT)/8_final.def --scope $(ECO_SCOPE) \
+	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/8_final.v --def $(FLOW_OUT)/8_final.def $(ECO_CONE) \
 	  $(addprefix --liberty ,$(ECO_LIBS)) --work $(ECO_FLOW)/proofs --tcl $@ --report $(ECO_FLOW)/cone.rpt
 
 $(ECO_FLOW)/synth/$(TOP).v: $(ECO_SYNTH) $(FLOW_OUT)/synth/$(TOP).v eco/cone.py
 	mkdir -p $(@D)
-	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/synth/$(TOP).v --scope $(ECO_SCOPE) $(addprefix --liberty ,$(ECO_LIBS)) \
+	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/synth/$(TOP).v $(ECO_CONE) $(addprefix --liberty ,$(ECO_LIBS)) \
 	  --work $(ECO_FLOW)/synth/proofs --verilog $@ --report $(ECO_FLOW)/synth/cone.rpt
 
-$(ECO_FLOW)/8_cone.odb: $(ECO_FLOW)/cone.tcl $(ECO_START) eco/eco1_cone.tcl eco/eco_steps.tcl
+$(ECO_FLOW)/8_cone.odb: $(ECO_FLOW)/cone.tcl $(ECO_START) eco/eco_cone.tcl eco/eco_steps.tcl
 	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	$(ECO_ENV) $(PNR_RUN) eco/eco1_cone.tcl > $(ECO_FLOW)/logs/8_cone.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_cone.log; exit 1)
+	$(ECO_ENV) $(PNR_RUN) eco/eco_cone.tcl > $(ECO_FLOW)/logs/8_cone.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_cone.log; exit 1)
 	grep '^ECO' $(ECO_FLOW)/logs/8_cone.log
 
 # The routed cone is extracted, and setup and hold are repaired on it, again among the new cells alone.
@@ -55,12 +63,12 @@ $(ECO_FLOW)/8_cone.spef: $(ECO_FLOW)/8_cone.odb flow/scripts/extract.tcl
 	  || (tail -20 $(ECO_FLOW)/logs/8_cone_extract.log; exit 1)
 	head -4 $(ECO_FLOW)/reports/8_cone_timing.rpt
 
-$(ECO_FLOW)/8_repair.odb: $(ECO_FLOW)/8_cone.spef eco/eco1_repair.tcl eco/eco_steps.tcl
-	$(ECO_ENV) $(PNR_RUN) eco/eco1_repair.tcl > $(ECO_FLOW)/logs/8_repair.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_repair.log; exit 1)
+$(ECO_FLOW)/8_repair.odb: $(ECO_FLOW)/8_cone.spef eco/eco_repair.tcl eco/eco_steps.tcl
+	$(ECO_ENV) $(PNR_RUN) eco/eco_repair.tcl > $(ECO_FLOW)/logs/8_repair.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_repair.log; exit 1)
 	grep '^ECO' $(ECO_FLOW)/logs/8_repair.log
 
-$(ECO_FLOW)/8_final.odb $(ECO_FLOW)/8_final.def $(ECO_FLOW)/8_final.v &: $(ECO_FLOW)/8_repair.odb eco/eco1_final.tcl
-	$(ECO_ENV) $(PNR_RUN) eco/eco1_final.tcl > $(ECO_FLOW)/logs/8_final.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_final.log; exit 1)
+$(ECO_FLOW)/8_final.odb $(ECO_FLOW)/8_final.def $(ECO_FLOW)/8_final.v &: $(ECO_FLOW)/8_repair.odb eco/eco_final.tcl
+	$(ECO_ENV) $(PNR_RUN) eco/eco_final.tcl > $(ECO_FLOW)/logs/8_final.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_final.log; exit 1)
 	grep -E 'DPL-0001|DRT-9903' $(ECO_FLOW)/logs/8_final.log
 	grep -q 'check_drc: 0 violations' $(ECO_FLOW)/logs/8_final.log \
 	  || { echo "ECO FAIL the routed ECO has violations"; mv $@ $(ECO_FLOW)/8_final_violations.odb; exit 1; }
@@ -121,6 +129,6 @@ eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FLOW)/8_final.spef $(ECO_FLOW)/synth/$(TOP).v
 
 eco-views: $(ECO_VIEW_FILES)
 
-$(ECO_FLOW)/reports/cone_timing.rpt: $(ECO_FLOW)/8_final.spef eco/eco1_timing.tcl
-	$(ECO_ENV) $(PNR_RUN) eco/eco1_timing.tcl > $(ECO_FLOW)/logs/cone_timing.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/cone_timing.log; exit 1)
+$(ECO_FLOW)/reports/cone_timing.rpt: $(ECO_FLOW)/8_final.spef eco/eco_timing.tcl
+	$(ECO_ENV) $(PNR_RUN) eco/eco_timing.tcl > $(ECO_FLOW)/logs/cone_timing.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/cone_timing.log; exit 1)
 	grep -E 'slack \(' $@
