@@ -287,7 +287,11 @@ The link goes down when link-up is withdrawn (``CTRL.link_enable`` written
 0, a reset of either domain, or a restart of negotiation by the partner).
 Both FDI status outputs then read Reset first. One cycle later the request
 goes to Reset, the transmit and receive pipelines are emptied and the
-replay buffer and all sequence numbers are discarded.
+replay buffer and all sequence numbers are discarded. A stack may still
+receive a delivery in the first cycle after FDI status reads Reset, and in
+256-byte mode the half 1 of a flit whose half 0 came in that cycle follows
+in the next one. Nothing is delivered after that, so a 256-byte flit
+arrives whole or not at all.
 
 A link error is declared when the replay limit is reached. The FDI status
 of both stacks then reads LinkError, ``rdi_lp_linkerror`` is 1 and the
@@ -686,9 +690,11 @@ Negotiation runs on ``clk_sb``.
 Capabilities received while the link is up, and link down, take the link
 down, and negotiation restarts from step 1 while ``link_enable`` is set. A
 link down received while the manager is idle starts nothing. When the link goes
-down for a local cause, the manager sends link down to the partner.
-``CAP`` writes take effect when ``link_enable`` next rises, ``PROTO``
-writes at the next link-up.
+down for a local cause, the manager sends link down to the partner. When
+the manager leaves a reset of the sideband domain, it sends link down before
+any other message, so that a partner which had resolved and was waiting for
+parameters restarts with it. ``CAP`` writes take effect when
+``link_enable`` next rises, ``PROTO`` writes at the next link-up.
 
 Configuration channel
 ---------------------

@@ -263,6 +263,11 @@ What the models leave out
 * The pipeline model has no Retrain, replay count or link error (the message
   model has them), no T4 and T5, and folds the registered macro read into T2.
   It takes one Ack or Nak per cycle.
+* The pipeline model has no schedule stages S0 and S1. It starts a replay in
+  the cycle after its trigger, at T2, while the RTL decides it at S0, two
+  cycles ahead, with two groups already scheduled behind it. A group that
+  reaches T2 in that gap and takes new flits is therefore not seen by the
+  models.
 * Pause flits, flit formats changing at link initialization, link down
   without a link error, and retry switched off are not modelled.
 
