@@ -296,3 +296,104 @@ release 1.0. A model checker also proved the 68-byte mode equal to release
        the sequence check (R4) while the link is up.
      - Not in the bench, which cannot read the count at that edge. Shown
        in the review's scratch run only
+
+ECO 1.2
+-------
+
+ECO 1.2 mends four faults of release 1.1 that a later reading of the
+specification found, each shown at the ports with a failing case. The mends
+were reviewed with the requirements, the specification and the change alone.
+Each was worked through the RTL cycle by cycle and then run in scratch
+benches beside the RTL before the change, which failed there in every case:
+random Naks, held Acks and Retrains of 4 to 12 cycles in both formats; two
+sideband managers back to back under eight kinds of reset and enable
+disturbance; link down at every offset of a 256-byte stream; and the gap
+count of retry_rx alone. No fault was found in the mends. The replay fix
+was reviewed in a first form that showed no window room in the cycle after
+a start. That form added a gate to a path that is critical in the release
+and missed setup by 10 ps in the ECO, so the final form marks the group
+instead, and it was reviewed again in the same way. Rows 27 to 31 give
+the faults and rows 32 and 33 what the review saw besides, which stands since
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - A replay decided at S0 that fits in one transmit group never sets
+       the running flag, so the group scheduled one cycle before it reaches
+       T2 open and takes new flits ahead of the replay, outside it. The
+       partner then drops or misnumbers a payload. The replay after Retrain
+       takes the same path.
+     - serious
+     - That group is marked as a replay without flits (in ``retry_tx``),
+       so it takes nothing and leaves with NOP places.
+     - ``crc_replay`` (timer expiry swept over ten offers), ``retry_cex`` (a Nak, ten offers), ``retrain`` (Retrain at ten offsets). The partner model also refuses any new number between a replay decision and the replay. Fault ``replay_passed_by_new_flits`` fails ``retry_cex``
+   * - 28
+     - ``rst_sb_n`` after the partner has resolved and before link-up:
+       the adapter sends capabilities and waits, the partner waits for
+       parameters, and the link never comes up.
+     - serious
+     - The sideband manager sends link down when it leaves reset, before
+       any other message (Interface and registers, Sideband messages).
+     - ``sb_reset``: the reset held for 6, 17 and 30 ``clk_sb`` cycles after the partner's parameters, link-up again within 4,000 cycles without a write. Fault ``sideband_reset_silent`` fails it
+   * - 29
+     - Link down while 256-byte flits stream to a stack: half 0 reaches the
+       FDI pins in the cycle after FDI status reads Reset, and half 1 is
+       cleared.
+     - moderate
+     - A half 1 whose half 0 has left is still let out of the receive
+       output registers (Interface and registers, Link states).
+     - ``negotiation``: ``CTRL`` written 0 at four offsets of a stream to each stack. Fault ``half_flit_torn_at_link_down`` fails it
+   * - 30
+     - Two sequence gaps in one 68-byte beat add one to ``PROTO_ERRORS``.
+     - minor
+     - A second register counts the second gap of a beat, one cycle after
+       the first.
+     - ``crc_replay``: six error episodes with explicit headers only, ``PROTO_ERRORS`` equal to the gaps sent. Fault ``gaps_counted_once`` fails it
+   * - 31
+     - The retry pipeline model has no schedule stages, so it passed row
+       27.
+     - minor
+     - Retry model checking says that the model leaves S0 and S1 out.
+     - The cases of row 27
+   * - 32
+     - A Retrain of one or two cycles: the adapter still sends for three
+       cycles after the RDI state leaves Active, so the partner can take a
+       CRC error, or a gap inside a 256-byte flit, which its Nak or the
+       replay after Retrain then mends.
+     - minor
+     - None. ``rdi_lp_valid`` drops three cycles after the RDI state
+       leaves Active, as Interface and registers, Link states, says.
+     - Not in the bench. Shown in the review's scratch run only
+   * - 33
+     - A sideband beat can be taken at the clock edge where ``rst_sb_n``
+       takes effect, so the partner sees a cut message and then link down.
+     - minor
+     - None. The partner's receiver drops the cut message.
+     - Not in the bench. Shown in the review's scratch run only
+
+The testbench that covers rows 27 to 30 has these weaknesses:
+
+* The fault windows are one or two cycles wide (the Retrain case of row 27
+  fails at one delay of ten), so a timing change in the RTL could move the
+  sweeps off them without any check failing.
+* The partner checks a gap from the adapter only while it has injected no
+  CRC error in the run, so later gaps go unchecked.
+* ``+seed`` seeds only the run selection, and most runs behave the same for
+  every seed.
+* A 256-byte flit that the partner damages in one half does not mark a flit
+  lost, so the runs that do so do not check ``PROTO_ERRORS``.
+* The partner model takes an Ack that has not changed for 20 cycles as
+  delivered and counts Retrain cycles among them. When the PHY flaps between
+  Retrain and one-cycle Active right after an Ack beat that the adapter
+  ignored, the model then expects the wrong first flit after Retrain. The
+  review's saturated stress run hit this once in 40 seeds, on the final RTL
+  and on both earlier forms alike. The adapter replays from its real oldest
+  unacknowledged flit, as the retry rules require.
