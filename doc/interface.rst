@@ -840,7 +840,8 @@ synchronizer per domain.
    * - ``rst_sb_n``
      - ``sb_rx_ready`` drops at once and the sideband manager returns to
        idle. Link-up is withdrawn, so the link domain shows Reset on FDI
-       status and then discards the replay buffer. Configuration is kept,
+       status at most 12 ``clk_link`` cycles after the assertion, while the
+       reset lasts, and then discards the replay buffer. Configuration is kept,
        and negotiation restarts once the reset ends.
 
 Every control output is defined from the first clock edge of reset on.

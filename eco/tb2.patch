@@ -1,5 +1,5 @@
 diff --git a/tb/d2d_tb_tests.svh b/tb/d2d_tb_tests.svh
-index 530195d..b840bb8 100644
+index 530195d..d920087 100644
 --- a/tb/d2d_tb_tests.svh
 +++ b/tb/d2d_tb_tests.svh
 @@ -371,6 +371,136 @@ task automatic half_failures();
@@ -198,10 +198,31 @@ index 530195d..b840bb8 100644
  endtask
  
  // RESET OF THE LINK DOMAIN ALONE
-@@ -698,6 +868,60 @@ task automatic pulse_sb_reset(real width_ns, real phase_ns, bit partner_message)
+@@ -698,6 +868,81 @@ task automatic pulse_sb_reset(real width_ns, real phase_ns, bit partner_message)
    if (u_sideband.rounds_completed == rounds) fail("link came up after rst_sb_n without a new negotiation");
  endtask
  
++// A long rst_sb_n with the link up: the link domain must show Reset on FDI
++// status within 12 clk_link cycles, while the sideband is still in reset.
++task automatic sb_reset_held(int width_cycles);
++  int waited = 0;
++  @(posedge clk_sb);
++  #(1.0);
++  rst_sb_n = 1'b0;
++  while (fdi0_pl_state_sts != LINK_RESET) begin
++    @(posedge clk_link);
++    if (++waited > 12) begin
++      fail($sformatf("rst_sb_n held for %0d clk_sb cycles: FDI status still %0d", width_cycles, fdi0_pl_state_sts));
++      break;
++    end
++  end
++  $display("rst_sb_n held: FDI status Reset %0d clk_link cycles after the assertion", waited);
++  repeat (width_cycles) @(posedge clk_sb);
++  #(1.0);
++  rst_sb_n = 1'b1;
++  wait_link_active();
++endtask
++
 +// The partner restarts negotiation while the link is up, resolves and sends
 +// its parameters, and rst_sb_n comes before link-up. The partner then waits
 +// for the DUT's parameters and ignores capabilities, so the DUT must bring the
@@ -259,10 +280,13 @@ index 530195d..b840bb8 100644
  task automatic test_sb_reset();
    logic [7:0] cap = 8'h17;
    int         caps_before;
-@@ -710,6 +934,11 @@ task automatic test_sb_reset();
+@@ -710,6 +955,14 @@ task automatic test_sb_reset();
      tick(80);
    end
  
++  // Link-up withdrawn while rst_sb_n is still asserted
++  sb_reset_held(40);
++
 +  // rst_sb_n between the partner's resolution and link-up
 +  sb_reset_before_link_up(6, 1'b1);
 +  sb_reset_before_link_up(17, 1'b0);
@@ -271,7 +295,7 @@ index 530195d..b840bb8 100644
    // configuration survives, link came back with it
    expect_register(REG_CAP, 32'hFF, {24'b0, cap});
    expect_register(REG_PROTO, 32'h77, 32'h43);
-@@ -790,6 +1019,43 @@ task automatic negotiate_once(logic [7:0] cap, logic [7:0] partner_cap);
+@@ -790,6 +1043,43 @@ task automatic negotiate_once(logic [7:0] cap, logic [7:0] partner_cap);
    take_down();
  endtask
  
@@ -315,7 +339,7 @@ index 530195d..b840bb8 100644
  task automatic test_negotiation();
    logic [7:0] formats [3] = '{8'h01, 8'h02, 8'h03};
    int         delays [3] = '{0, 1000, 10000};
-@@ -906,6 +1172,13 @@ task automatic test_negotiation();
+@@ -906,6 +1196,13 @@ task automatic test_negotiation();
    tick(50);
    drain();
    take_down();
@@ -329,7 +353,7 @@ index 530195d..b840bb8 100644
  endtask
  
  // CONFIGURATION PACKETS
-@@ -1382,4 +1655,6 @@ task automatic test_retry_cex();
+@@ -1382,4 +1679,6 @@ task automatic test_retry_cex();
    // resumes in the first Active cycle after it.
    for (int fmt = 0; fmt < 2; fmt++)
      cex_lost_at_retrain(1'(fmt), 0, 0, 0);
