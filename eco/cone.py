@@ -458,6 +458,7 @@ refuted = set()
 verified = set()
 while True:
     cone = []
+    cone_cells = set()
     seen = set()
     reused = {}
     inverted = {}
@@ -499,6 +500,10 @@ while True:
             if mask ^ pattern in by_pattern and (net, True) not in refuted:
                 inverted[net] = nearest(by_pattern[mask ^ pattern], target)
                 continue
+            # A cell with two outputs (a full adder) is reached once for each, and copied once.
+            if name in cone_cells:
+                continue
+            cone_cells.add(name)
             cone.append(name)
             for other_pin, other_net in connections.items():
                 if other_pin not in outputs.get(master, ()):

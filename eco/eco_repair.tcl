@@ -17,7 +17,9 @@ read_spef $out/8_cone.spef
 # ROUTED SLACK
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "ECO routed slack before repair: setup %.1f ps, hold %.1f ps" $setup $hold]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO routed slack before repair: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  $setup $hold $limits]
 
 # NEW CELLS
 # The cells that the release lacks are the ECO's, and only they may change here.
