@@ -9,11 +9,11 @@ times them from the views in `Views`_.
 
 The figures below come from run 19, the release run of commit 7160795,
 which ended in SIGNOFF PASS with the release bars, unless another run is
-named. Runs 17 to 19 built the same layout. Release 1.1 (ECO 1.1, run 21,
-SIGNOFF PASS with the release bars) keeps the outline, pins, placement and
-clock tree, and its figures equal these where no other is given. Figures that
-rest on the typical-only Liberty of the replay-buffer macros are marked as
-estimates.
+named. Runs 17 to 19 built the same layout. Release 1.2 (ECO 1.2, run 23)
+keeps its outline, pins, placement and clock tree, with two registers added
+to the tree, and its figures equal these where no other is given. Release
+1.2 is not signed off yet (see the README). Figures that rest on the
+typical-only Liberty of the replay-buffer macros are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -159,7 +159,9 @@ registers, section Resets.
 
 * The release order is free. Each reset alone is specified and tested, and
   the link comes up only after stack 0 sets ``CTRL.link_enable`` and the
-  sideband negotiation ends. The testbench holds both resets for 10
+  sideband negotiation ends. From release 1.2 on, the sideband manager sends
+  link down each time it leaves reset, at power-up too, and the partner
+  must ignore it while idle, as the sideband rules say. The testbench holds both resets for 10
   ``clk_link`` cycles and releases ``rst_sb_n`` 1.3 ns before
   ``rst_link_n``.
 * Both clocks must run while their resets are asserted, because the
@@ -305,9 +307,10 @@ resistances. The slow corner uses the kit's SS libraries at 0.63 V and
    clock report by sink group, ``clock_report.txt``, built
 
 Sign-off's rebuilt check proves the committed LEF and both Liberty files
-equal to the ones just built. The views of release 1.1 equal them as well
-(the LEF byte for byte, the models within that check's tolerance), so the
-same files serve both releases. The SDC views are each mode's constraints as
+equal to the ones just built. The committed files are release 1.2's. Its
+LEF is release 1.0's byte for byte, and its models differ from release
+1.0's (kept in ``views/release_1_0/``) at the ports whose paths the ECO
+reaches. The SDC views are each mode's constraints as
 the timer holds them after the tree, with the reference register of every
 budget resolved.
 
@@ -316,7 +319,9 @@ Errata
 
 These are open after run 19. Release 1.1 closes item 10 and adds items 16
 to 18, which its review and testbench found and which stand since release
-1.0. Items 1 to 6 bear on how the top is built and timed.
+1.0. Release 1.2 keeps that and mends four faults of release 1.1 that the
+list did not hold (design review, rows 27 to 30). Items 1 to 6 bear on how
+the top is built and timed.
 
 .. csv-table::
    :header: item, weakness, workaround
@@ -331,7 +336,7 @@ to 18, which its review and testbench found and which stand since release
    7, "The router still detours some crossing nets. The split stage mends their slew with buffers halfway along, at a cost in wire and power.", "None needed at the top. The figures above include them."
    8, "A corrupted pause flit is not recognized, and the receiver loses flit framing.", "Retrain the link, which restarts the receiver at dword 0."
    9, "Sideband messages carry no round number, so a parameters message sent just before a link down can fail the partner's next round.", "Write ``CTRL.link_enable`` to 0 and back to 1 when ``STATUS.nego_fail`` reads 1."
-   10, "Closed in release 1.1. In release 1.0 a CRC failure of half 0 of a 256-byte flit, followed by a stream restart before half 1, was neither counted nor answered by a Nak. ECO 1.1 takes the error on half 0 as it arrives.", "Use release 1.1."
+   10, "Closed in release 1.1. In release 1.0 a CRC failure of half 0 of a 256-byte flit, followed by a stream restart before half 1, was neither counted nor answered by a Nak. ECO 1.1 takes the error on half 0 as it arrives.", "Use release 1.2."
    11, "With retry off, flits in flight at a retrain are lost, as UCIe allows.", "Keep retry advertised in ``CAP``, as it is at reset."
    12, "The testbench cannot vary the synchronizer latency between 2 and 3 cycles.", "None. The crossings check covers their structure."
    13, "The hold check of ``fdi0_lp_cfg_rdy`` in both models lies above the routed path, by 5.1 ps at the slow corner and 2.6 ps at the fast one. The cause is not known.", "A hold miss at this one pin that is smaller than that can be timed with the netlist and the SPEF."
