@@ -240,3 +240,23 @@ beside this table.
      - 0
      - 20,035
      - Run 21: ECO 1.1 with the release bars
+   * - run22 new run
+     - c29365c
+     - flow from the mended RTL, stopped at the routed ECO stage (4,013 routing violations)
+     - -146.9 (after the ECO's repair, flow's extraction)
+     - -26,735
+     - +4.2
+     - 0
+     - 4,013
+     -
+     - Run 22: a new layout from the mended RTL
+   * - run23 ECO 1.2
+     - a6e5a27
+     - ECO on release 1.0's database, sign-off without the constraint audit, faults and record
+     - +25.9 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,039 (project's script)
+     - Run 23: ECO 1.2

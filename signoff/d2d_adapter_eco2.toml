@@ -19,15 +19,14 @@ gds = "$flow/final/d2d_adapter.gds"
 [frozen]
 start = "build/flow/final/d2d_adapter.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg.second_gap$_DFF_P_", "u_rx.u_retry.rx_second_gap$_DFF_P_",
-          "_104162_", "_104165_", "_104689_", "_104690_", "_104691_", "_104692_", "_104693_", "_104694_", "_104695_",
-          "_104696_", "_104697_", "_105056_", "_105057_", "_105058_", "_105059_", "_105060_", "_122618_", "_122619_",
-          "_122620_", "_133446_", "_133831_", "_133832_", "_133833_", "_133834_", "_133835_", "_133836_", "_133837_",
-          "_133838_", "_133847_", "_133848_", "_133849_", "_133915_", "_133916_", "_133917_", "_133918_", "_133919_",
-          "_133920_", "_133921_", "_133922_", "_133923_", "_133970_", "_134022_", "_134044_", "_134045_", "_134046_",
-          "_134047_", "_134048_", "_134074_", "_134075_", "_136852_", "_136856_", "_137377_", "_137378_", "_137761_",
-          "_142572_", "_142627_", "_142628_", "_142629_", "_142676_", "_142677_", "load_slew43500", "rebuffer12387",
-          "rebuffer3767"]
+except = ["u_cfg.second_gap$_DFF_P_", "u_rx.u_retry.rx_second_gap$_DFF_P_", "_104162_", "_104165_", "_104689_",
+          "_104690_", "_104691_", "_104692_", "_104693_", "_104694_", "_104695_", "_104696_", "_104697_", "_105056_",
+          "_105057_", "_105058_", "_105059_", "_105060_", "_122618_", "_122619_", "_122620_", "_133446_", "_133831_",
+          "_133832_", "_133833_", "_133834_", "_133835_", "_133836_", "_133837_", "_133838_", "_133847_", "_133848_",
+          "_133849_", "_133915_", "_133916_", "_133917_", "_133918_", "_133919_", "_133920_", "_133921_", "_133922_",
+          "_133923_", "_133970_", "_134022_", "_134044_", "_134045_", "_134046_", "_134047_", "_134048_", "_134074_",
+          "_134075_", "_136852_", "_136856_", "_137377_", "_137378_", "_137761_", "_142572_", "_142627_", "_142628_",
+          "_142629_", "_142676_", "_142677_", "load_slew43500", "rebuffer12387", "rebuffer3767"]
 reason = "the two registers of the second gap, new sinks of the clock tree beside their neighbours, and the gates that only the replaced inputs of the changed registers read, removed as dead by the ECO stage"
 
 [[macro]]
@@ -133,12 +132,13 @@ committed = "views/d2d_adapter_fast.lib"
 built = "$flow/views/d2d_adapter_fast.lib"
 
 # ECO TARGETS
-# The change needs 92 gates and 2 registers that the release lacks, each gate proved against the nets that it reuses,
-# and 14 cells from the repairs. It removes 63 dead cells and moves nothing, and the router takes 413 nets again:
-# the new and cut ones and those that crossed the new cells. The run record derives the figures.
+# The change needs 90 gates and 2 registers that the release lacks, each gate proved against the nets that it reuses,
+# and 13 cells from the repairs: 12 on the first places and 1 after routing. It removes 63 dead cells and moves
+# nothing, and the router takes 402 nets again: the new and cut ones, and those that crossed the new cells. The run
+# record derives the figures.
 [[goal]]
 figure = "cells_added"
-max = 108
+max = 105
 
 [[goal]]
 figure = "cells_moved"
@@ -146,7 +146,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 413
+max = 402
 
 # FAULTS
 # Each own check refuses a damaged copy of the ECO's file that it reads, as for release 1.0.

@@ -9,21 +9,22 @@ and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 
 ![Routed layout of runs 17 to 19: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
-**Release 1.1 is ECO 1.1 on the routed release 1.0 layout: SIGNOFF PASS
-with the release bars and MAKE SIGNOFF PASS in run 21.** ECO 1.1 makes the receiver count a 256-byte flit
-whose half 0 fails its CRC, and answer it with a Nak, even when the stream
-restarts before half 1 (integration notes, Errata, item 10). The change is a
-pair of patches in `eco/` that make applies to a copy of the RTL and
-testbench; the released sources stay as they are. A scripted stage carries
-the five changed registers' input cones into the routed database: 22 cells
-added, 9 removed, none moved, 59 nets routed again, with the outline, pins,
-placement and clock tree of release 1.0 (the sign-off command's `frozen`
-check). The LEF is unchanged and both timing models agree with release
-1.0's within the `rebuilt` check's tolerance. Run 20 wrote the ECO's record
-(the sign-off command writes one only without the release bars); run 21
-judged it with `--release` in a fresh clone of commit 4373776, whose release
-database `make` had rebuilt from an empty build folder. A `make signoff` of
-both configurations in one piece was not run (see Release 1.1).
+**Release 1.2 is ECO 1.2 on the routed release 1.0 layout, and it is not
+signed off yet.** ECO 1.2 carries ECO 1.1's receive change and mends four
+faults of release 1.1: a replay of one transmit group that new flits
+overtook (payload lost or misnumbered), a sideband reset that hung
+negotiation, a 256-byte flit torn at link down, and two sequence gaps of one
+beat counted as one (design review, rows 27 to 30). The changes are patches
+in `eco/` that make applies to a copy of the RTL and testbench, and a
+scripted stage carries them into the routed database: 105 cells added, 63
+removed, none moved, 402 nets routed again, with the outline, pins,
+placement and clock tree of release 1.0 (two new registers join the tree).
+Run 23 built it and ran the sign-off command's layout and timing checks on
+it, and every own check: setup +25.9 ps and hold +5.9 ps, the own checks
+pass, and one pin misses the slew limit (501 ps against 320 ps), which
+stands in `signoff/pending`. The constraint audit, the faults and the record
+were not run, and the whole sign-off, first with `--record` and then with
+the release bars, is still to come (see Release 1.2).
 
 **Release 1.0 is signed off: SIGNOFF PASS with nothing open in run 19.**
 `make signoff` with the sign-off command's release bars (`--release`) ran
@@ -38,34 +39,34 @@ The project's own checks pass as well, so `make signoff` ends in MAKE
 SIGNOFF PASS, and `signoff/pending` is empty. The RTL is frozen (see the
 implementation plan, section RTL freeze).
 
-| target | limit | release 1.0, run 19 | release 1.1, run 21 | from |
+| target | limit | release 1.0, run 19 | release 1.2, run 23 (not signed off) | from |
 |---|---|---|---|---|
 | transmit beats per cycle | at least 1.0 | 1.000 | 1.000 | sign-off bench, workload run |
 | receive beats per cycle | at least 1.0 | 1.000 | 1.000 | same |
 | transmit latency | at most 8 cycles | 8 (256-byte flits; 7 for 68-byte flits) | 8 | sign-off bench, latency run |
 | receive latency | at most 8 cycles | 7 | 7 | same |
-| cells (synthesis) | at most 150,000 (1.5 times the specification's 100,000) | 91,959 standard cells, 16 macros besides | 91,973 (the release's netlist with the ECO's cones) | sign-off size check |
+| cells (synthesis) | at most 150,000 (1.5 times the specification's 100,000) | 91,959 standard cells, 16 macros besides | 91,990 (the release's netlist with the ECO's cones) | sign-off size check |
 | outline | die area at most 40,614 um2, fixed at RTL freeze | die 349.002 x 116.370 um (40,613 um2), core 344.682 x 112.050 um | the same (frozen) | sign-off goals and frozen check |
 | global-route overflow | 0 | 0 | 0 (held nets, routed clean) | flow |
-| setup slack, every mode and corner | at least 0 | +26.2 ps (slow corner, functional mode) | +26.2 ps | sign-off |
-| hold slack, every mode and corner | at least 0 | +5.9 ps (fast corner) | +5.9 ps | sign-off |
-| routing, DRC and LVS | no marker | none | none | sign-off |
-| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | all met | sign-off |
-| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | 44.1 ps | sign-off |
-| constraints (sdc, constrained, exceptions) | pass | pass | pass | sign-off |
-| static IR drop per rail (estimate) | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | 2.85% on VDD, 2.68% on VSS (20.0 mV) | sign-off |
-| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | 128.6 mW, 39.3 mW of it in the macros | sign-off |
+| setup slack, every mode and corner | at least 0 | +26.2 ps (slow corner, functional mode) | +25.9 ps (slow corner, functional mode) | sign-off |
+| hold slack, every mode and corner | at least 0 | +5.9 ps (fast corner) | +5.9 ps (fast corner) | sign-off |
+| routing, DRC and LVS | no marker | none | routing clean; DRC and LVS none on build 9 | sign-off |
+| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | 1 pin over the slew limit, 501 ps at the slow corner (pending, see Release 1.2) | sign-off |
+| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | not judged: the clocks check waits on the constraint audit, which was not run | sign-off |
+| constraints (sdc, constrained, exceptions) | pass | pass | not run | sign-off |
+| static IR drop per rail (estimate) | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | passed on build 9, not run on build 10 | sign-off |
+| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | not run on build 10 | sign-off |
 | clock insertion, flops, macros and port registers | at most 350 ps | 336.0 ps (slow corner) | 336.0 ps | project's clock report |
-| clock skew, macros included | at most 80 ps | 60.3 ps slow, 37.1 ps fast | 60.3 ps slow, 37.1 ps fast | same |
+| clock skew, macros included | at most 80 ps | 60.3 ps slow, 37.1 ps fast | 60.3 ps slow, 37.2 ps fast | same |
 | hold buffers, share of cell area | under 10% | 5.45% | 5.45% | project's script |
 | SLVT share of cells | at most 25% | 2.71% | 2.71% | project's script |
 | utilization after routing | at most 70% (the project's own limit) | 63.9% | 63.9% | project's script |
-| scan shift through all 33 chains | passes | passes, 1,748 shift cycles | passes, 1,748 shift cycles | final netlist, project's script |
+| scan shift through all 33 chains | passes | passes, 1,748 shift cycles | passes, 1,750 shift cycles | final netlist, project's script |
 | control outputs known after reset | passes | passes | passes | synthesized netlist, project's script |
-| views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.78 ps worst | project's view check |
-| ECO: cells added, moved; nets routed again | at most 22, 0; 59 (derived in the run record) | - | 22, 0; 59 | sign-off goals and frozen check |
-| deliberate faults refused | every one | 14 of 14 | 15 of 15 | sign-off faults |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.77 ps worst | project's view check |
+| ECO: cells added, moved; nets routed again | at most 105, 0; 402 (derived in the run record) | - | 105, 0; 402 | sign-off goals and frozen check |
+| deliberate faults refused | every one | 14 of 14 | not run by the sign-off command (each of the 5 ECO faults failed its bench run in a scratch build) | sign-off faults |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | not signed off: electrical fails on one pin; the constraint audit, clocks, faults and record not run | sign-off |
 
 Power, IR drop and every path through a macro rest on the macros' typical-
 only Liberty view, so they are estimates. Clock insertion and skew are read
@@ -90,8 +91,9 @@ wide register has a select in front of it, so the plan was corrected to about
 
 ## Closed and open
 
-Closed in run 19: every sign-off check and every own check above, with
-nothing on the pending list. The faults that sign-off plants are the six
+Closed in run 19 for release 1.0: every sign-off check and every own check
+above, with nothing on the pending list then (release 1.2's slew miss is
+the only row there now). The faults that sign-off plants are the six
 serious review hazards (replay slots by sequence number, a retrain that
 empties the replay buffer, a ready high in reset, a 256-byte flit granted
 on one half, the transmit figure counting NOP and replayed beats, a
@@ -119,70 +121,77 @@ design, flow, check and view file of the release is the tagged one. CI
 (`.ci/run`) passed on a fresh clone of the release commit with an empty
 home folder.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is ECO 1.1 on the routed database of release 1.0, as a late
+Release 1.2 is ECO 1.2 on the routed database of release 1.0, as a late
 change to a signed-off block is made. Its sources are the release's and the
-patches in `eco/`:
+patches in `eco/`, applied in order:
 
 | file | what it holds |
 |---|---|
-| `eco/rtl.patch` | the receive change in `retry_rx` |
-| `eco/tb.patch` | 12 receive cases in the `crc_replay` run and Reset and LinkError excursions in the `retrain` run |
-| `eco/eco.mk` | the patched copy in `build/eco1/src`, its synthesis, the stage, the final files and views |
+| `eco/rtl.patch`, `eco/tb.patch` | ECO 1.1: the receive change in `retry_rx` and its bench cases |
+| `eco/rtl2.patch` | the four fixes in `retry_tx`, `sb_link_mgr`, `rx_egress`, `retry_rx` and `cfg_regs` |
+| `eco/tb2.patch` | their bench cases, a partner model that follows the sideband rules, and a held `rst_sb_n` |
+| `eco/eco.mk` | the patched copy in `build/eco2/src`, its synthesis, the stage, the final files and views |
 | `eco/cone.py` | the changed registers and their cones, proved against the release's netlists |
-| `eco/eco1_cone.tcl`, `eco1_repair.tcl`, `eco1_final.tcl`, `eco_steps.tcl` | the stage on the routed database |
-| `signoff/d2d_adapter_eco1.toml` | the ECO's sign-off: the same locked limits, a `[frozen]` table from the release layout, its own goals and faults |
+| `eco/eco_cone.tcl`, `eco_repair.tcl`, `eco_final.tcl`, `eco_steps.tcl` | the stage on the routed database |
+| `eco/faults/` | each fix undone in the copy, for the sign-off command's faults |
+| `signoff/d2d_adapter_eco2.toml` | the ECO's sign-off: the same locked limits, a `[frozen]` table from the release layout, its own goals and faults |
 
-`make eco-copy` builds the patched copy, `make eco` the ECO's GDS and
-parasitics, and `make eco-views` its hand-off views in
-`build/eco1/flow/views/`. `make signoff-eco1` rebuilds the ECO on a built
-release database and signs it off with the project's own checks, and
-`make signoff` builds both from a clean checkout and signs off the two
-configurations one after the other, since two sign-offs of this design do
-not fit in the machine's memory side by side (run 21); with the flow this
-takes about seven hours. `make signoff-release` and `make signoff-eco1`
-are its two parts. The run records are `runs/run20_eco1.rst` and
-`runs/run21_eco1_release.rst`.
+`make eco-synth eco eco-views` builds the patched copy, the ECO's GDS and
+parasitics and its hand-off views in `build/eco2/flow/views/`. `make
+signoff-eco2` rebuilds the ECO on a built release database and signs it off
+with the project's own checks, and `make signoff` builds both from a clean
+checkout and signs off the two configurations one after the other, since two
+sign-offs of this design do not fit in the machine's memory side by side
+(run 21). With the flow this takes about seven hours.
 
 The stage finds the registers whose next state changed by simulating the
 new synthesis beside the release, proves the other registers of the changed
-module unchanged, and copies only the logic that the release lacks, each
-reused net proved equal by a SAT miter (Yosys). Every released cell stays
-locked, and the nets near the routed ones are held while the router works,
-so the sign-off command's `frozen` check finds no released cell moved and
-only the 59 nets that the change needs routed again. The ECO's synthesized
-netlist is the release's with the same cones copied in.
+modules unchanged, and copies only the logic that the release lacks, each
+reused net proved equal by a SAT miter (Yosys). Where a new input is the old
+one gated by one existing net, a single gate replaces the cone. The two new
+registers stand beside existing ones, on their clock nets and scan enable,
+and enter the scan chain after them. Every released cell stays locked, and
+the nets near the routed ones are held while the router works, except those
+that cross a new cell. The ECO's synthesized netlist is the release's with
+the same cones copied in.
 
-Run 21 signed off the ECO with `--release` (SIGNOFF PASS, 32 checks
-passed, the record's figures equal to run 20's) and ran every own check on
-its layout (MAKE SIGNOFF PASS). Open for release 1.1, besides the
-weaknesses of release 1.0:
+Run 23 (`runs/run23_eco2.rst`) ran part of its sign-off. Open for release
+1.2, besides the weaknesses of release 1.0:
 
-* `make signoff` of both configurations in one piece from a fresh clone,
-  which was not run: two sign-offs side by side ran out of memory in run
-  21's first start, and one after the other they take about seven hours.
-  The release configuration's sign-off with the release bars is run 19's,
-  on the same layout (same DEF checksum); since commit 7160795 its inputs
-  changed in `flow/flow.mk` (the GDS command in a variable, the sign-off
-  recipe), `Makefile` (the ECO's targets), the reference model and the
-  interface rules. `make signoff-release SIGNOFF_ARGS=--release` from a
-  fresh clone of the current commit is the part still to run there, and
-  the tag `v1.1` waits for it;
-* the weaknesses that the ECO's review and testbench found, which stand
-  since release 1.0 (integration notes, Errata, items 16 to 18).
+* one slew miss: the second-gap signal crosses 267 um of the die from its
+  register by the sequence check to the one at the registers block, driven
+  by a single buffer that the stage's repair placed at its source, and
+  arrives with 501 ps of slew (limit 320 ps); the stage needs a repeater
+  halfway along that route;
 
-CI (`.ci/run`, with an empty home folder) passed on a fresh clone of commit
-548a6bf in 21 minutes, with the ECO's function checks on the patched copy.
+* the constraint audit (sdc, constrained, exceptions), the faults and the
+  record check, which take about three hours and were not run; the first
+  whole sign-off of this configuration must write its record
+  (`SIGNOFF_ARGS=--record`), and a second one with `--release` then judges
+  it; the tag `v1.2` waits for both;
+* the weaknesses that ECO 1.2's review and testbench found (design review,
+  rows 32 and 33 and the list after them), and those of ECO 1.1 (integration
+  notes, Errata, items 16 to 18).
+
+ECO 1.1 alone is release 1.1 (run 21, SIGNOFF PASS with the release bars).
+Its sign-off configuration is `eco/d2d_adapter_eco1.toml`, which runs as it
+stands at commit 7519ba0. Run 22 tried the fixes as a new run from the RTL
+and gave it up when the new placement did not route in the crossing band
+(`runs/run22_new_run.rst`).
 
 ## Hand-off views
 
-`make views THREADS=8` writes them into `build/flow/views/` from the routed
-database; `make signoff` builds them too. The LEF and both Liberty models are
-also committed in `views/`, and sign-off's `rebuilt` check proves them equal
-to each new build. Those of ECO 1.1 (`build/eco1/flow/views/`) equal them
-too: the LEF byte for byte, the models within the check's tolerance. The integration notes (`doc/integration.rst`) say how to
-use them.
+The hand-off views are those of release 1.2. `make eco-views THREADS=8`
+writes them into `build/eco2/flow/views/` from the ECO's database (`make
+views` writes release 1.0's into `build/flow/views/`), and `make signoff`
+builds both. The LEF and both Liberty models are also committed in `views/`,
+and sign-off's `rebuilt` check proves them equal to each new build. The LEF
+is release 1.0's byte for byte. The ECO changes some port paths (the
+sideband ready, for one), so its models differ from release 1.0's, which
+stay in `views/release_1_0/` for that configuration's own check. The
+integration notes (`doc/integration.rst`) say how to use them.
 
 | view | file | kept |
 |---|---|---|
@@ -208,9 +217,9 @@ simulation and equivalence tools named in `tools/README.rst`, which also says
 which tool runs each step.
 
     make check      # what CI runs
-    make signoff    # rebuild from a clean checkout to GDS, ECO 1.1 included, then sign off both
+    make signoff    # rebuild from a clean checkout to GDS, ECO 1.2 included, then sign off both
     make signoff-release  # the release alone, from a clean checkout
-    make signoff-eco1  # ECO 1.1 alone, on a built release database
+    make signoff-eco2  # ECO 1.2 alone, on a built release database
     make views      # hand-off views from the built layout (see Hand-off views)
     make model      # the retry models (needs Debian's rumur; outside CI)
 
@@ -219,7 +228,7 @@ Give every make target the thread count that built the layout (`THREADS`,
 stage, and the router's results depend on it.
 
 `make check` runs the lock, design, bench, coverage and mutant checks of
-the sign-off command, for the release and for ECO 1.1's patched copy, the reference model's tests, synthesis through global
+the sign-off command, for the release and for ECO 1.2's patched copy, the reference model's tests, synthesis through global
 placement with the design and floorplan checks, equivalence of the placed
 netlist with the RTL, and the sign-off command's early checks on the placed
 layout. `make signoff` rebuilds every stage to GDS, ECO included, runs the
@@ -238,5 +247,5 @@ as faults.
 - `doc/retry_model.rst`: what the retry models check and leave out
 - `doc/design_review.rst`: review findings, the tests that cover them and the faults that prove the tests
 - `doc/integration.rst`: integration notes for the chiplet: outline, pins, clocks, resets, budgets, power, scan, views and errata
-- `eco/`: ECO 1.1, its patches and its stage (see Release 1.1)
-- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`), against which run 19 was judged, and run 20's for ECO 1.1
+- `eco/`: ECO 1.2 and ECO 1.1, their patches and the stage (see Release 1.2)
+- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`), against which run 19 was judged, and run 20's for ECO 1.1 (release 1.1)
