@@ -38,7 +38,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$setup < $eco_setup_margin || $hold < 0} {
+# SLEW ON NEW NETS
+# The placed repair judged wires by estimate; a net that a new cell drives and that breaks the slew limit once routed
+# gets repeaters, spaced evenly on the line from its driver to each load over the limit. Slew at the end of an
+# unbuffered wire grows with the square of its length, so n pieces take it to a 1/n^2 share, and n is chosen to
+# leave the repair's slew margin in hand. Released nets keep their buffering.
+set slew_limit [sta::max_slew_check_limit]
+set repeater_cell BUFx6f_ASAP7_75t_L
+set slew_loads {}
+foreach name [dict keys $new_masters] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_limit} { lappend slew_loads [list $iterm $load $slew] }
+    }
+  }
+}
+puts [format "ECO %d loads of new nets over the %.0f ps slew limit" [llength $slew_loads] $slew_limit]
+
+if {$setup < $eco_setup_margin || $hold < 0 || [llength $slew_loads]} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
@@ -65,6 +87,26 @@ if {$setup < $eco_setup_margin || $hold < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_pin_swap
   source $flow_dir/scripts/hold_repair.tcl
   repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_cell_moves
+
+  # Repeaters, after the timing repair, which these nets do not limit: the furthest first, each driving the one after.
+  set repeaters 0
+  foreach entry $slew_loads {
+    lassign $entry driver load slew
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set pieces [expr {int(ceil(sqrt($slew / ($slew_limit * (1.0 - $slew_margin / 100.0)))))}]
+    set target [[$load getInst] getName]/[[$load getMTerm] getName]
+    for {set i [expr {$pieces - 1}]} {$i >= 1} {incr i -1} {
+      set x [ord::dbu_to_microns [expr {$x0 + ($x1 - $x0) * $i / $pieces}]]
+      set y [ord::dbu_to_microns [expr {$y0 + ($y1 - $y0) * $i / $pieces}]]
+      set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $target] -location [list $x $y] \
+        -buffer_name eco_repeater -net_name eco_repeater_net]
+      set target [get_full_name $repeater]/A
+      incr repeaters
+    }
+  }
+  puts "ECO $repeaters repeaters on [llength $slew_loads] loads over the slew limit"
+
   unset_dont_touch [get_cells $standing]
   unset_dont_touch [get_nets $held_nets]
   foreach inst [$block getInsts] {

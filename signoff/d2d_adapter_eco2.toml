@@ -133,12 +133,12 @@ built = "$flow/views/d2d_adapter_fast.lib"
 
 # ECO TARGETS
 # The change needs 90 gates and 2 registers that the release lacks, each gate proved against the nets that it reuses,
-# and 13 cells from the repairs: 12 on the first places and 1 after routing. It removes 63 dead cells and moves
-# nothing, and the router takes 402 nets again: the new and cut ones, and those that crossed the new cells. The run
-# record derives the figures.
+# and 14 cells from the repairs: 12 on the first places, and after routing a hold buffer and a repeater on the one
+# new net over the slew limit. It removes 63 dead cells and moves nothing, and the router takes 372 nets again: the
+# new and cut ones, and those that crossed the new cells. The run record derives the figures.
 [[goal]]
 figure = "cells_added"
-max = 105
+max = 106
 
 [[goal]]
 figure = "cells_moved"
@@ -146,7 +146,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 402
+max = 372
 
 # FAULTS
 # Each own check refuses a damaged copy of the ECO's file that it reads, as for release 1.0.
