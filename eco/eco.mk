@@ -132,3 +132,16 @@ eco-views: $(ECO_VIEW_FILES)
 $(ECO_FLOW)/reports/cone_timing.rpt: $(ECO_FLOW)/8_final.spef eco/eco_timing.tcl
 	$(ECO_ENV) $(PNR_RUN) eco/eco_timing.tcl > $(ECO_FLOW)/logs/cone_timing.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/cone_timing.log; exit 1)
 	grep -E 'slack \(' $@
+
+# PICTURE
+# The macros, the ECO's cells and the wires that it routed again, alone on the routed layout (doc/eco2_layout.png).
+ECO_PICTURE ?= $(ECO_FLOW)/eco2_layout.png
+
+eco-picture: $(ECO_FINAL)/$(TOP).def eco/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RELEASED=$(ECO_FLOW)/released_cells.txt \
+	  PICTURE_NETS="$(ECO_FLOW)/cone_rerouted_nets.txt $(ECO_FLOW)/repair_rerouted_nets.txt" PICTURE_PNG=$(ECO_PICTURE) \
+	  openroad -no_init -exit -threads $(THREADS) eco/eco_picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1
+	grep '^PICTURE' $(ECO_FLOW)/logs/picture.log
+	test -s $(ECO_PICTURE)
+
+.PHONY: eco-picture
