@@ -9,10 +9,13 @@ times them from the views in `Views`_.
 
 The figures below come from run 19, the release run of commit 7160795,
 which ended in SIGNOFF PASS with the release bars, unless another run is
-named. Runs 17 to 19 built the same layout. Release 1.2 (ECO 1.2, run 23)
+named. Runs 17 to 19 built the same layout. Release 1.2 (ECO 1.2, run 24)
 keeps its outline, pins, placement and clock tree, with two registers added
-to the tree, and its figures equal these where no other is given. Release
-1.2 is not signed off yet (see the README). Figures that rest on the
+to the tree. Where a figure of release 1.2 is not given, release 1.0's
+stands for it: clock insertion, skew and port skew moved by 0.4 ps or less
+(run 24), and setup slack rose from 26.2 ps to 29.1 ps. Release
+1.2 passed its first whole sign-off (run 24, without the release bars); the
+run with the release bars is still to come (see the README). Figures that rest on the
 typical-only Liberty of the replay-buffer macros are marked as estimates.
 
 Outline and orientation

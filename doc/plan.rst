@@ -307,7 +307,7 @@ outline, and was reviewed as the third round of the design review.
 After release 1.0 the RTL in ``rtl/`` stays frozen, and later changes are
 ECOs on its routed database with their RTL as patches in ``eco/``. ECO 1.2
 (release 1.2) holds ECO 1.1's receive change and four fixes of release 1.1,
-and adds 2 registers and 103 other cells (run 23). A new run from the mended RTL
+and adds 2 registers and 104 other cells (run 24). A new run from the mended RTL
 did not route in the crossing band (run 22).
 
 Floorplan

@@ -260,3 +260,13 @@ beside this table.
      - 0
      - 20,039 (project's script)
      - Run 23: ECO 1.2
+   * - run24 ECO 1.2 record
+     - 5d21869
+     - make signoff-eco2 --record, a repeater on the one slew miss; SIGNOFF PASS without the release bars
+     - +29.1 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,039
+     - Run 24: ECO 1.2, the whole sign-off with --record

@@ -9,22 +9,22 @@ and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 
 ![Routed layout of runs 17 to 19: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
-**Release 1.2 is ECO 1.2 on the routed release 1.0 layout, and it is not
-signed off yet.** ECO 1.2 carries ECO 1.1's receive change and mends four
+**Release 1.2 is ECO 1.2 on the routed release 1.0 layout. Its first
+whole sign-off ended in SIGNOFF PASS (run 24, with `--record`); the run with
+the release bars, which judges that record, is still to come, and so is the
+tag `v1.2`.** ECO 1.2 carries ECO 1.1's receive change and mends four
 faults of release 1.1: a replay of one transmit group that new flits
 overtook (payload lost or misnumbered), a sideband reset that hung
 negotiation, a 256-byte flit torn at link down, and two sequence gaps of one
 beat counted as one (design review, rows 27 to 30). The changes are patches
 in `eco/` that make applies to a copy of the RTL and testbench, and a
-scripted stage carries them into the routed database: 105 cells added, 63
-removed, none moved, 402 nets routed again, with the outline, pins,
+scripted stage carries them into the routed database: 106 cells added, 63
+removed, none moved, 372 nets routed again, with the outline, pins,
 placement and clock tree of release 1.0 (two new registers join the tree).
-Run 23 built it and ran the sign-off command's layout and timing checks on
-it, and every own check: setup +25.9 ps and hold +5.9 ps, the own checks
-pass, and one pin misses the slew limit (501 ps against 320 ps), which
-stands in `signoff/pending`. The constraint audit, the faults and the record
-were not run, and the whole sign-off, first with `--record` and then with
-the release bars, is still to come (see Release 1.2).
+`make signoff-eco2 THREADS=8 SIGNOFF_ARGS=--record` rebuilt it on the
+release database and passed every check of the sign-off command that
+applies, faults included (19 of 19 refused), and every own check: setup
++29.1 ps, hold +5.9 ps, nothing pending (`runs/run24_eco2_record.rst`).
 
 **Release 1.0 is signed off: SIGNOFF PASS with nothing open in run 19.**
 `make signoff` with the sign-off command's release bars (`--release`) ran
@@ -39,7 +39,7 @@ The project's own checks pass as well, so `make signoff` ends in MAKE
 SIGNOFF PASS, and `signoff/pending` is empty. The RTL is frozen (see the
 implementation plan, section RTL freeze).
 
-| target | limit | release 1.0, run 19 | release 1.2, run 23 (not signed off) | from |
+| target | limit | release 1.0, run 19 | release 1.2, run 24 (SIGNOFF PASS without the release bars) | from |
 |---|---|---|---|---|
 | transmit beats per cycle | at least 1.0 | 1.000 | 1.000 | sign-off bench, workload run |
 | receive beats per cycle | at least 1.0 | 1.000 | 1.000 | same |
@@ -48,25 +48,25 @@ implementation plan, section RTL freeze).
 | cells (synthesis) | at most 150,000 (1.5 times the specification's 100,000) | 91,959 standard cells, 16 macros besides | 91,990 (the release's netlist with the ECO's cones) | sign-off size check |
 | outline | die area at most 40,614 um2, fixed at RTL freeze | die 349.002 x 116.370 um (40,613 um2), core 344.682 x 112.050 um | the same (frozen) | sign-off goals and frozen check |
 | global-route overflow | 0 | 0 | 0 (held nets, routed clean) | flow |
-| setup slack, every mode and corner | at least 0 | +26.2 ps (slow corner, functional mode) | +25.9 ps (slow corner, functional mode) | sign-off |
+| setup slack, every mode and corner | at least 0 | +26.2 ps (slow corner, functional mode) | +29.1 ps (slow corner, functional mode) | sign-off |
 | hold slack, every mode and corner | at least 0 | +5.9 ps (fast corner) | +5.9 ps (fast corner) | sign-off |
-| routing, DRC and LVS | no marker | none | routing clean; DRC and LVS none on build 9 | sign-off |
-| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | 1 pin over the slew limit, 501 ps at the slow corner (pending, see Release 1.2) | sign-off |
-| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | not judged: the clocks check waits on the constraint audit, which was not run | sign-off |
-| constraints (sdc, constrained, exceptions) | pass | pass | not run | sign-off |
-| static IR drop per rail (estimate) | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | passed on build 9, not run on build 10 | sign-off |
-| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | not run on build 10 | sign-off |
-| clock insertion, flops, macros and port registers | at most 350 ps | 336.0 ps (slow corner) | 336.0 ps | project's clock report |
-| clock skew, macros included | at most 80 ps | 60.3 ps slow, 37.1 ps fast | 60.3 ps slow, 37.2 ps fast | same |
+| routing, DRC and LVS | no marker | none | none | sign-off |
+| slew, capacitance, fanout and port buffers | within the Liberty limits, a buffer at every port | all met | all met (worst slew 294.8 ps against 320 ps) | sign-off |
+| clock arrival at port registers | within 50 ps of the mean | 44.1 ps at the slow corner | 44.5 ps at the slow corner | sign-off |
+| constraints (sdc, constrained, exceptions) | pass | pass | pass | sign-off |
+| static IR drop per rail (estimate) | at most 3% | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | 2.85% on VDD, 2.68% on VSS (20.0 mV at 128.6 mW) | sign-off |
+| power at the workload (estimate) | reported | 128.6 mW, 39.3 mW of it in the macros | 128.6 mW, 39.3 mW of it in the macros | sign-off |
+| clock insertion, flops, macros and port registers | at most 350 ps | 336.0 ps (slow corner) | 336.4 ps (slow corner) | project's clock report |
+| clock skew, macros included | at most 80 ps | 60.3 ps slow, 37.1 ps fast | 60.5 ps slow, 36.9 ps fast | same |
 | hold buffers, share of cell area | under 10% | 5.45% | 5.45% | project's script |
 | SLVT share of cells | at most 25% | 2.71% | 2.71% | project's script |
 | utilization after routing | at most 70% (the project's own limit) | 63.9% | 63.9% | project's script |
 | scan shift through all 33 chains | passes | passes, 1,748 shift cycles | passes, 1,750 shift cycles | final netlist, project's script |
 | control outputs known after reset | passes | passes | passes | synthesized netlist, project's script |
-| views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.77 ps worst | project's view check |
-| ECO: cells added, moved; nets routed again | at most 105, 0; 402 (derived in the run record) | - | 105, 0; 402 | sign-off goals and frozen check |
-| deliberate faults refused | every one | 14 of 14 | not run by the sign-off command (each of the 5 ECO faults failed its bench run in a scratch build) | sign-off faults |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | not signed off: electrical fails on one pin; the constraint audit, clocks, faults and record not run | sign-off |
+| views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.78 ps worst | project's view check |
+| ECO: cells added, moved; nets routed again | at most 106, 0; 372 (derived in the run record) | - | 106, 0; 372 | sign-off goals and frozen check |
+| deliberate faults refused | every one | 14 of 14 | 19 of 19 (release 1.0's 14, ECO 1.1's one and ECO 1.2's four) | sign-off faults |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | SIGNOFF PASS without the release bars (`--record`); the `--release` run is to come | sign-off |
 
 Power, IR drop and every path through a macro rest on the macros' typical-
 only Liberty view, so they are estimates. Clock insertion and skew are read
@@ -92,8 +92,7 @@ wide register has a select in front of it, so the plan was corrected to about
 ## Closed and open
 
 Closed in run 19 for release 1.0: every sign-off check and every own check
-above, with nothing on the pending list then (release 1.2's slew miss is
-the only row there now). The faults that sign-off plants are the six
+above, with nothing on the pending list then or now. The faults that sign-off plants are the six
 serious review hazards (replay slots by sequence number, a retrain that
 empties the replay buffer, a ready high in reset, a 256-byte flit granted
 on one half, the transmit figure counting NOP and replayed beats, a
@@ -135,6 +134,7 @@ patches in `eco/`, applied in order:
 | `eco/eco.mk` | the patched copy in `build/eco2/src`, its synthesis, the stage, the final files and views |
 | `eco/cone.py` | the changed registers and their cones, proved against the release's netlists |
 | `eco/eco_cone.tcl`, `eco_repair.tcl`, `eco_final.tcl`, `eco_steps.tcl` | the stage on the routed database |
+| `eco/eco_timing.tcl`, `eco_picture.tcl` | the new cones' timing report, and the picture of the ECO |
 | `eco/faults/` | each fix undone in the copy, for the sign-off command's faults |
 | `signoff/d2d_adapter_eco2.toml` | the ECO's sign-off: the same locked limits, a `[frozen]` table from the release layout, its own goals and faults |
 
@@ -157,20 +157,22 @@ the nets near the routed ones are held while the router works, except those
 that cross a new cell. The ECO's synthesized netlist is the release's with
 the same cones copied in.
 
-Run 23 (`runs/run23_eco2.rst`) ran part of its sign-off. Open for release
-1.2, besides the weaknesses of release 1.0:
+The stage's routed repair also puts repeaters on any net that a new cell
+drives and that breaks the slew limit once routed; here one, halfway on the
+second-gap signal's 240 um to the registers block. `make eco-picture` draws
+the ECO's cells and the wires that it routed again alone on the layout:
 
-* one slew miss: the second-gap signal crosses 267 um of the die from its
-  register by the sequence check to the one at the registers block, driven
-  by a single buffer that the stage's repair placed at its source, and
-  arrives with 501 ps of slew (limit 320 ps); the stage needs a repeater
-  halfway along that route;
+![ECO 1.2 on the routed layout of release 1.0, run 24: the macros, the 106 added cells and the 197 nets routed again, every other cell and wire left out](doc/eco2_layout.png)
 
-* the constraint audit (sdc, constrained, exceptions), the faults and the
-  record check, which take about three hours and were not run; the first
-  whole sign-off of this configuration must write its record
-  (`SIGNOFF_ARGS=--record`), and a second one with `--release` then judges
-  it; the tag `v1.2` waits for both;
+Run 24 (`runs/run24_eco2_record.rst`) is its first whole sign-off, SIGNOFF
+PASS with the record written. Open for release 1.2, besides the weaknesses
+of release 1.0:
+
+* the sign-off with the release bars (`SIGNOFF_ARGS=--release`), which
+  judges run 24's record, and then the tag `v1.2`;
+* `make signoff` of both configurations in one piece from a fresh clone
+  (run 24 rebuilt the ECO on the working folder's release database, whose
+  final DEF is byte for byte that of runs 17 to 23);
 * the weaknesses that ECO 1.2's review and testbench found (design review,
   rows 32 and 33 and the list after them), and those of ECO 1.1 (integration
   notes, Errata, items 16 to 18).
