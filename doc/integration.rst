@@ -14,8 +14,7 @@ keeps its outline, pins, placement and clock tree, with two registers added
 to the tree. Where a figure of release 1.2 is not given, release 1.0's
 stands for it: clock insertion, skew and port skew moved by 0.4 ps or less
 (run 24), and setup slack rose from 26.2 ps to 29.1 ps. Release
-1.2 passed its first whole sign-off (run 24, without the release bars); the
-run with the release bars is still to come (see the README). Figures that rest on the
+1.2 is signed off with the release bars (run 25, tag ``v1.2``). Figures that rest on the
 typical-only Liberty of the replay-buffer macros are marked as estimates.
 
 Outline and orientation

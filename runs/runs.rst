@@ -270,3 +270,13 @@ beside this table.
      - 0
      - 20,039
      - Run 24: ECO 1.2, the whole sign-off with --record
+   * - run25 ECO 1.2 release
+     - 97ff3ca
+     - make signoff-eco2 --release on the working folder's release build, SIGNOFF PASS
+     - +29.1 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,039
+     - Run 25: ECO 1.2 with the release bars

@@ -9,22 +9,22 @@ and demultiplexing, and a sideband link manager on its own 200 MHz clock.
 
 ![Routed layout of runs 17 to 19: transmit region and macro row in the west, receive region in the east](doc/layout.png)
 
-**Release 1.2 is ECO 1.2 on the routed release 1.0 layout. Its first
-whole sign-off ended in SIGNOFF PASS (run 24, with `--record`); the run with
-the release bars, which judges that record, is still to come, and so is the
-tag `v1.2`.** ECO 1.2 carries ECO 1.1's receive change and mends four
-faults of release 1.1: a replay of one transmit group that new flits
-overtook (payload lost or misnumbered), a sideband reset that hung
-negotiation, a 256-byte flit torn at link down, and two sequence gaps of one
-beat counted as one (design review, rows 27 to 30). The changes are patches
-in `eco/` that make applies to a copy of the RTL and testbench, and a
-scripted stage carries them into the routed database: 106 cells added, 63
-removed, none moved, 372 nets routed again, with the outline, pins,
-placement and clock tree of release 1.0 (two new registers join the tree).
-`make signoff-eco2 THREADS=8 SIGNOFF_ARGS=--record` rebuilt it on the
-release database and passed every check of the sign-off command that
-applies, faults included (19 of 19 refused), and every own check: setup
-+29.1 ps, hold +5.9 ps, nothing pending (`runs/run24_eco2_record.rst`).
+**Release 1.2 is signed off: SIGNOFF PASS with the release bars and
+nothing open in run 25, tag `v1.2`.** It is ECO 1.2 on the routed release
+1.0 layout. ECO 1.2 carries ECO 1.1's receive change and mends four faults
+of release 1.1: a replay of one transmit group that new flits overtook
+(payload lost or misnumbered), a sideband reset that hung negotiation, a
+256-byte flit torn at link down, and two sequence gaps of one beat counted
+as one (design review, rows 27 to 30). The changes are patches in `eco/`
+that make applies to a copy of the RTL and testbench, and a scripted stage
+carries them into the routed database: 106 cells added, 63 removed, none
+moved, 372 nets routed again, with the outline, pins, placement and clock
+tree of release 1.0 (two new registers join the tree). `make signoff-eco2
+THREADS=8 SIGNOFF_ARGS=--release` rebuilt it on the release database and
+passed every check of the sign-off command that applies, including
+`record` (run 24's figures), `faults` (19 of 19 refused) and `rebuilt`, and
+every own check: setup +29.1 ps, hold +5.9 ps, `signoff/pending` empty
+(`runs/run25_eco2_release.rst`).
 
 **Release 1.0 is signed off: SIGNOFF PASS with nothing open in run 19.**
 `make signoff` with the sign-off command's release bars (`--release`) ran
@@ -39,7 +39,7 @@ The project's own checks pass as well, so `make signoff` ends in MAKE
 SIGNOFF PASS, and `signoff/pending` is empty. The RTL is frozen (see the
 implementation plan, section RTL freeze).
 
-| target | limit | release 1.0, run 19 | release 1.2, run 24 (SIGNOFF PASS without the release bars) | from |
+| target | limit | release 1.0, run 19 | release 1.2, run 25 (SIGNOFF PASS with the release bars) | from |
 |---|---|---|---|---|
 | transmit beats per cycle | at least 1.0 | 1.000 | 1.000 | sign-off bench, workload run |
 | receive beats per cycle | at least 1.0 | 1.000 | 1.000 | same |
@@ -66,7 +66,7 @@ implementation plan, section RTL freeze).
 | views against the routed layout | within 1% or 2 ps, every LEF pin as in the DEF | passes, 0.78 ps worst | passes, 0.78 ps worst | project's view check |
 | ECO: cells added, moved; nets routed again | at most 106, 0; 372 (derived in the run record) | - | 106, 0; 372 | sign-off goals and frozen check |
 | deliberate faults refused | every one | 14 of 14 | 19 of 19 (release 1.0's 14, ECO 1.1's one and ECO 1.2's four) | sign-off faults |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | SIGNOFF PASS without the release bars (`--record`); the `--release` run is to come | sign-off |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS | SIGNOFF PASS (run 24 wrote the record, run 25 passed with `--release`) | sign-off |
 
 Power, IR drop and every path through a macro rest on the macros' typical-
 only Liberty view, so they are estimates. Clock insertion and skew are read
@@ -164,15 +164,15 @@ the ECO's cells and the wires that it routed again alone on the layout:
 
 ![ECO 1.2 on the routed layout of release 1.0, run 24: the macros, the 106 added cells and the 197 nets routed again, every other cell and wire left out](doc/eco2_layout.png)
 
-Run 24 (`runs/run24_eco2_record.rst`) is its first whole sign-off, SIGNOFF
-PASS with the record written. Open for release 1.2, besides the weaknesses
-of release 1.0:
+Run 24 (`runs/run24_eco2_record.rst`) was its first whole sign-off, which
+wrote the record, and run 25 (`runs/run25_eco2_release.rst`) passed with the
+release bars against it; the tag `v1.2` marks the commit that run 25 read.
+Open for release 1.2, besides the weaknesses of release 1.0:
 
-* the sign-off with the release bars (`SIGNOFF_ARGS=--release`), which
-  judges run 24's record, and then the tag `v1.2`;
 * `make signoff` of both configurations in one piece from a fresh clone
-  (run 24 rebuilt the ECO on the working folder's release database, whose
-  final DEF is byte for byte that of runs 17 to 23);
+  (runs 24 and 25 rebuilt the ECO on the working folder's release database,
+  whose final DEF is byte for byte that of runs 17 to 23, signed off by run
+  19 from a fresh clone);
 * the weaknesses that ECO 1.2's review and testbench found (design review,
   rows 32 and 33 and the list after them), and those of ECO 1.1 (integration
   notes, Errata, items 16 to 18).
@@ -250,4 +250,4 @@ as faults.
 - `doc/design_review.rst`: review findings, the tests that cover them and the faults that prove the tests
 - `doc/integration.rst`: integration notes for the chiplet: outline, pins, clocks, resets, budgets, power, scan, views and errata
 - `eco/`: ECO 1.2 and ECO 1.1, their patches and the stage (see Release 1.2)
-- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`), against which run 19 was judged, and run 20's for ECO 1.1 (release 1.1)
+- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds run 18's main figures as the sign-off command wrote them (`--record`), against which run 19 was judged, run 20's for ECO 1.1 (release 1.1), and run 24's for ECO 1.2, against which run 25 was judged
