@@ -313,8 +313,9 @@ was reviewed in a first form that showed no window room in the cycle after
 a start. That form added a gate to a path that is critical in the release
 and missed setup by 10 ps in the ECO, so the final form marks the group
 instead, and it was reviewed again in the same way. Rows 27 to 31 give
-the faults and rows 32 and 33 what the review saw besides, which stands since
-release 1.0.
+the faults and rows 32 and 33 what the review saw besides, which stood since
+release 1.0. Row 32 proved worse than the review judged it, and ECO 1.3
+mends it.
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +365,26 @@ release 1.0.
      - Retry model checking says that the model leaves S0 and S1 out.
      - The cases of row 27
    * - 32
-     - A Retrain of one or two cycles: the adapter still sends for three
-       cycles after the RDI state leaves Active, so the partner can take a
-       CRC error, or a gap inside a 256-byte flit, which its Nak or the
-       replay after Retrain then mends.
-     - minor
-     - None. ``rdi_lp_valid`` drops three cycles after the RDI state
-       leaves Active, as Interface and registers, Link states, says.
-     - Not in the bench. Shown in the review's scratch run only
+     - An exit of the RDI state from Active for two cycles, during traffic
+       or a few cycles after a return: ``link_active`` lags the pin by two
+       registers, so the beat launched in the cycle before it drops still
+       goes out, and the PHY carries it once the state is Active again. The
+       partner takes that beat of the old stream as the start of a stream.
+       In 68-byte mode its dword framing stays off until the replay limit
+       declares a link error. In 256-byte mode it reads a half 1 as a half
+       0, or delivers a flit under the wrong number, so a payload is lost
+       or delivered twice. Exits of one cycle break the framing in any
+       design with registered outputs.
+     - serious
+     - ECO 1.3: the transmit output registers also gate ``rdi_lp_valid``
+       with the RDI state registered at the pin. The specification gives a
+       shortest excursion of two cycles (Interface and registers, Link
+       states).
+     - ``retrain``: exits of Retrain, Reset and LinkError of 2, 3 and 5
+       cycles under saturated traffic, and a second exit 2 to 10 cycles
+       after a return, in both formats with retry on and off, with a
+       partner that frames from the first beat carried after every exit.
+       Fault ``old_stream_sent`` fails it
    * - 33
      - A sideband beat can be taken at the clock edge where ``rst_sb_n``
        takes effect, so the partner sees a cut message and then link down.

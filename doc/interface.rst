@@ -278,9 +278,12 @@ Link bring-up runs as follows.
 While the link is up, the FDI status of both stacks and ``fdiN_pl_trdy``
 follow ``rdi_pl_state_sts`` two cycles later, for every RDI state (Reset
 and LinkError included). The RDI state leaves Active for at least two cycles
-at a time. ``rdi_lp_valid`` drops three cycles after the RDI
-state leaves Active and rises at most six cycles after FDI status goes to
-Active. While the RDI state is not Active, received beats are ignored. When
+at a time. ``rdi_lp_valid`` drops two cycles after the RDI state leaves
+Active and rises at most six cycles after FDI status goes to Active. The
+beats that the transmit pipeline holds when the RDI state leaves Active are
+not sent, so the first beat sent after a return starts a new stream, at
+dword 0 or with a half 0. While the RDI state is not Active, received beats
+are ignored. When
 it returns to Active from Retrain, transmission resumes with a replay of
 every unacknowledged flit (see `Retry`_).
 

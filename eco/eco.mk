@@ -1,10 +1,21 @@
-# ECO 1.2
-# The released RTL and bench stay as they are. The changes are patches, applied here in order to a copy whose own
-# design description points into it: ECO 1.1's receive change, then ECO 1.2's four fixes.
-ECO_DIR     := $(BUILD)/eco2
-ECO_SRC     := $(ECO_DIR)/src
-ECO_FLOW    := $(ECO_DIR)/flow
+# ECOS
+# The released RTL and bench stay as they are. Each ECO is a set of patches, applied in order to a copy whose own
+# design description points into it, and a stage on the routed database before it. ECO 1.2 (ECO 1.1's receive
+# change and four fixes) starts from release 1.0, and ECO 1.3 (the transmit fix) from ECO 1.2, whose cones it
+# keeps as they were signed off. ECO names the one to build.
+ECO ?= eco3
+
+ifeq ($(ECO),eco2)
+ECO_BASE    := $(FLOW_OUT)
 ECO_PATCHES ?= eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch
+else
+ECO_BASE    := $(BUILD)/eco2/flow
+ECO_PATCHES ?= eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch eco/tb3.patch
+endif
+
+ECO_DIR  := $(BUILD)/$(ECO)
+ECO_SRC  := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
 
 .PHONY: eco-copy eco-synth
 
@@ -21,41 +32,53 @@ eco-synth: eco-copy
 	$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO_DIR) DESIGN_JSON=$(ECO_SRC)/design.json
 
 # CHANGED CONE
-# The registers whose next state the patch changes are found by simulating both netlists. Their fan-in cones are
-# copied from the new synthesis into the routed release database, and into a copy of the release's synthesized
-# netlist, which is the ECO's synthesized netlist: structurally the release's, so that equivalence checks it
+# The registers whose next state the patches change are found by simulating both netlists. Their fan-in cones are
+# copied from the new synthesis into the routed database before the ECO, and into a copy of its synthesized
+# netlist, which is the ECO's synthesized netlist: structurally the one before, so that equivalence checks it
 # register by register against the layout. The gates that only the old cones used are removed from both.
-ECO_START := $(FLOW_OUT)/8_final.odb
+ECO_START := $(ECO_BASE)/8_final.odb
 ECO_LIBS  := $(SLOW_LIBS) $(subst _LVT_,_SLVT_,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib,$(SLOW_LIBS)))
 ECO_ENV   := ECO_START=$(abspath $(ECO_START)) ECO_OUT=$(abspath $(ECO_FLOW))
 ECO_FLOW_ENV := FLOW_OUT=$(abspath $(ECO_FLOW)) DESIGN_TOP=$(TOP)
 
-# The patches change retry_rx, retry_tx, the receive output registers, the sideband manager and the registers
+# ECO 1.2's patches change retry_rx, retry_tx, the receive output registers, the sideband manager and the registers
 # block, whose registers are proved unchanged or taken as changed. A register elsewhere could change only through
 # their outputs, and simulation and the equivalence check cover those. The second gap of a beat needs a register
 # that the release lacks, by the sequence check that feeds it, and a second one at the registers block 265 um away,
 # which the count reads. Each takes the clock, scan enable and chain place of a register beside it: the Nak request
 # and the count's lowest bit. With one register at either end, the input or the count missed setup by 197 ps or
-# 429 ps (run 23).
+# 429 ps (run 23). ECO 1.3 changes the transmit output registers and needs no new register.
+ifeq ($(ECO),eco2)
 ECO_SCOPES := u_rx.u_retry. u_rx.u_egress u_tx.u_retry. u_sb. u_cfg.
 ECO_BESIDE := u_rx.u_retry.rx_second_gap$$_DFF_P_=u_rx.u_retry.rx_nak_req$$_DFF_P_ \
               u_cfg.second_gap$$_DFF_P_=u_cfg.proto_error_count[0]$$_DFF_P_
-ECO_CONE   := $(addprefix --scope ,$(ECO_SCOPES)) $(foreach pair,$(ECO_BESIDE),--beside '$(pair)') --prefix eco2
+else
+ECO_SCOPES := u_tx.u_egress.
+ECO_BESIDE :=
+endif
+ECO_CONE   := $(addprefix --scope ,$(ECO_SCOPES)) $(foreach pair,$(ECO_BESIDE),--beside '$(pair)') --prefix $(ECO)
 
-$(ECO_FLOW)/cone.tcl: $(ECO_SYNTH) $(FLOW_OUT)/8_final.v $(FLOW_OUT)/8_final.def eco/cone.py
+$(ECO_FLOW)/cone.tcl: $(ECO_SYNTH) $(ECO_BASE)/8_final.v $(ECO_BASE)/8_final.def eco/cone.py
 	mkdir -p $(@D)
-	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/8_final.v --def $(FLOW_OUT)/8_final.def $(ECO_CONE) \
+	$(PYTHON) eco/cone.py $< --database $(ECO_BASE)/8_final.v --def $(ECO_BASE)/8_final.def $(ECO_CONE) \
 	  $(addprefix --liberty ,$(ECO_LIBS)) --work $(ECO_FLOW)/proofs --tcl $@ --report $(ECO_FLOW)/cone.rpt
 
-$(ECO_FLOW)/synth/$(TOP).v: $(ECO_SYNTH) $(FLOW_OUT)/synth/$(TOP).v eco/cone.py
+$(ECO_FLOW)/synth/$(TOP).v: $(ECO_SYNTH) $(ECO_BASE)/synth/$(TOP).v eco/cone.py
 	mkdir -p $(@D)
-	$(PYTHON) eco/cone.py $< --database $(FLOW_OUT)/synth/$(TOP).v $(ECO_CONE) $(addprefix --liberty ,$(ECO_LIBS)) \
+	$(PYTHON) eco/cone.py $< --database $(ECO_BASE)/synth/$(TOP).v $(ECO_CONE) $(addprefix --liberty ,$(ECO_LIBS)) \
 	  --work $(ECO_FLOW)/synth/proofs --verilog $@ --report $(ECO_FLOW)/synth/cone.rpt
 
 $(ECO_FLOW)/8_cone.odb: $(ECO_FLOW)/cone.tcl $(ECO_START) eco/eco_cone.tcl eco/eco_steps.tcl
 	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	$(ECO_ENV) $(PNR_RUN) eco/eco_cone.tcl > $(ECO_FLOW)/logs/8_cone.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/8_cone.log; exit 1)
 	grep '^ECO' $(ECO_FLOW)/logs/8_cone.log
+
+# ECO 1.2's database and synthesized netlist are built by a make of their own, which leaves them as they are when
+# they are up to date.
+ifneq ($(ECO),eco2)
+$(ECO_BASE)/8_final.odb $(ECO_BASE)/8_final.def $(ECO_BASE)/8_final.v $(ECO_BASE)/synth/$(TOP).v &: FORCE
+	$(MAKE) --no-print-directory eco-synth eco-database ECO=eco2
+endif
 
 # The routed cone is extracted, and setup and hold are repaired on it, again among the new cells alone.
 $(ECO_FLOW)/8_cone.spef: $(ECO_FLOW)/8_cone.odb flow/scripts/extract.tcl
@@ -124,7 +147,9 @@ $(ECO_VIEWS)/clock_report.txt: $(ECO_VIEWS)/$(TOP)_slow.spef flow/checks/clock_r
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(TOP),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _scan_shift.sdc) \
                   $(ECO_VIEWS)/clock_report.txt
 
-.PHONY: eco eco-views
+.PHONY: eco eco-views eco-database
+eco-database: $(ECO_FLOW)/8_final.odb $(ECO_FLOW)/synth/$(TOP).v
+
 eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FLOW)/8_final.spef $(ECO_FLOW)/synth/$(TOP).v $(ECO_FLOW)/reports/cone_timing.rpt
 
 eco-views: $(ECO_VIEW_FILES)
@@ -134,8 +159,8 @@ $(ECO_FLOW)/reports/cone_timing.rpt: $(ECO_FLOW)/8_final.spef eco/eco_timing.tcl
 	grep -E 'slack \(' $@
 
 # PICTURE
-# The macros, the ECO's cells and the wires that it routed again, alone on the routed layout (doc/eco2_layout.png).
-ECO_PICTURE ?= $(ECO_FLOW)/eco2_layout.png
+# The macros, the ECO's cells and the wires that it routed again, alone on the routed layout (doc/ECO_layout.png).
+ECO_PICTURE ?= $(ECO_FLOW)/$(ECO)_layout.png
 
 eco-picture: $(ECO_FINAL)/$(TOP).def eco/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RELEASED=$(ECO_FLOW)/released_cells.txt \

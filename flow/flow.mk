@@ -346,29 +346,29 @@ view-check-case:
 
 # SIGN-OFF
 # The flow's and the checks' folders are emptied first, so the build goes to GDS from the sources alone: release
-# 1.0 with its own ECO stages, then ECO 1.2 on the routed release database. The two configurations are signed off
+# 1.0 with its own ECO stages, then ECO 1.2 on the routed release database and ECO 1.3 on ECO 1.2's. The two configurations are signed off
 # one after the other: one sign-off with 8 cores took up to 30.7 GB of the machine's 47 GB, and two side by side
 # ran out of memory (run 21). The sign-off command and every own check then run even after one of them fails, and
-# the summary gives the verdict of each. The scan check reads the final netlist. signoff-release and signoff-eco2
+# the summary gives the verdict of each. The scan check reads the final netlist. signoff-release and signoff-eco3
 # are the two parts, for a run that is split: the first from a clean checkout, the second on its database.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for the record check of later runs.
 SIGNOFF_OUT        := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS       ?=
 SIGNOFF_STATUS     := $(BUILD)/signoff/$(TOP)_steps
-ECO_SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)_eco2
-ECO_SIGNOFF_STATUS := $(BUILD)/signoff/$(TOP)_eco2_steps
+ECO_SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)_eco3
+ECO_SIGNOFF_STATUS := $(BUILD)/signoff/$(TOP)_eco3_steps
 ECO_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
 OWN_CHECKS         := scan-shift reset-x clock-check hold-share slvt-share utilization-check view-check
 ECO_CHECK_VARS      = FLOW_OUT=$(ECO_FLOW) CHECKS_OUT=$(ECO_DIR)/checks VIEW_CHECK_OUT=$(ECO_DIR)/checks/view_check \
                       SCAN_NETLIST=$(ECO_FLOW)/8_final.v RESET_NETLIST=$(ECO_FLOW)/synth/$(TOP).v
 
 signoff:
-	rm -rf $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_STATUS)
+	rm -rf $(BUILD)/eco2 $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_STATUS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	if [ "$$(cat $(SIGNOFF_STATUS)/flow.exit)" = 0 ]; then \
-	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	else echo "ECO 1.2 was not built: the release flow failed"; status=1; fi; \
+	  $(MAKE) --no-print-directory signoff-eco3 || status=1; \
+	else echo "ECO 1.3 was not built: the release flow failed"; status=1; fi; \
 	exit $$status
 
 # The release configuration alone, from a clean checkout.
@@ -387,8 +387,8 @@ signoff-release:
 	$(PYTHON) flow/checks/signoff_summary.py --status $(SIGNOFF_STATUS) --report $(SIGNOFF_OUT)/report.json \
 	  --pending signoff/pending --name $(TOP) $(OWN_CHECKS)
 
-# ECO 1.2 alone, on a release database that is already built.
-signoff-eco2:
+# ECO 1.3 alone, on a release database that is already built. ECO 1.2 under it is built first where it is not.
+signoff-eco3:
 	rm -rf $(ECO_DIR) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_STATUS)
 	mkdir -p $(ECO_SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory eco-synth eco eco-views > $(ECO_SIGNOFF_STATUS)/flow.log 2>&1; \
@@ -402,9 +402,9 @@ signoff-eco2:
 	  done; \
 	else tail -20 $(ECO_SIGNOFF_STATUS)/flow.log; fi
 	$(PYTHON) flow/checks/signoff_summary.py --status $(ECO_SIGNOFF_STATUS) --report $(ECO_SIGNOFF_OUT)/report.json \
-	  --pending signoff/pending --name $(TOP)_eco2 $(OWN_CHECKS)
+	  --pending signoff/pending --name $(TOP)_eco3 $(OWN_CHECKS)
 
-.PHONY: signoff signoff-release signoff-eco2
+.PHONY: signoff signoff-release signoff-eco3
 
 # CONGESTION PICTURE
 CONGESTION_DEF ?= $(FLOW_OUT)/5_cts.def
