@@ -53,3 +53,21 @@ d2d_adapter_eco2,setup_slack_ns,0.029105
 d2d_adapter_eco2,synth_cells,91990
 d2d_adapter_eco2,timed_endpoints,139176
 d2d_adapter_eco2,wire_length_um,1.84692e+06
+d2d_adapter_eco3,bench_cycles,4127
+d2d_adapter_eco3,bench_rx_beats_per_cycle,1
+d2d_adapter_eco3,bench_rx_latency_cycles,7
+d2d_adapter_eco3,bench_tx_beats_per_cycle,1
+d2d_adapter_eco3,bench_tx_latency_cycles,8
+d2d_adapter_eco3,cell_area_um2,20038.7
+d2d_adapter_eco3,core_area_um2,38621.6
+d2d_adapter_eco3,die_area_um2,40613.4
+d2d_adapter_eco3,excepted_endpoints,1716
+d2d_adapter_eco3,exceptions,19
+d2d_adapter_eco3,hold_slack_ns,0.005931
+d2d_adapter_eco3,max_delays_ns,7
+d2d_adapter_eco3,period_ns,1
+d2d_adapter_eco3,power_mw,128.62
+d2d_adapter_eco3,setup_slack_ns,0.026143
+d2d_adapter_eco3,synth_cells,91991
+d2d_adapter_eco3,timed_endpoints,139176
+d2d_adapter_eco3,wire_length_um,1.84699e+06
