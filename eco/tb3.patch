@@ -99,10 +99,59 @@
    int unsigned delivered [2];
    int unsigned excursions;
    bring_up(fmt256 ? CAP_256_ONLY : CAP_68_ONLY, CAP_BOTH);
-@@ -754,12 +755,138 @@ task automatic retrain_meets_grant();
+@@ -754,12 +755,191 @@ task automatic retrain_meets_grant();
    take_down();
  endtask
  
++// NAK JUST BEFORE RETRAIN
++// REPLAY_LIMIT is 1, and the partner sends a Nak in one of the last beats
++// before a Retrain and then holds its Acks. The Nak's replay reaches the
++// limit and the replay after the Retrain does not count toward it
++// (Interface and registers, Transmit rules). The first timer expiry after
++// the return must therefore declare the link error instead of starting a
++// second replay. A Nak in the last beat before a two-cycle Retrain reaches
++// the adapter's retry logic together with the return to Active.
++task automatic nak_before_retrain(bit fmt256, int active_cycles, int retrain_cycles);
++  string what = $sformatf("%0d-byte, Nak %0d cycles before a %0d-cycle Retrain", fmt256 ? 256 : 68,
++                          active_cycles, retrain_cycles);
++  int    timer    = 100;
++  int    retrains = u_partner.retrains;
++  int    opened;
++  int    waited   = 0;
++  bring_up(fmt256 ? CAP_256_ONLY : CAP_68_ONLY, CAP_BOTH, 8'h00, 12'(timer), 4'd1);
++  u_partner.replay_allowed = 1'b1;
++  traffic(1'b1);
++  tick(100);
++
++  u_partner.frozen_ack        = u_partner.ack_number;
++  u_partner.hold_acks         = 1'b1;
++  u_partner.active_after_nak  = active_cycles;
++  u_partner.retrain_after_nak = retrain_cycles;
++  u_partner.nak_frozen        = 1'b1;
++  while (u_partner.retrains == retrains || u_partner.phy_plan.size() > 0 || rdi_pl_state_sts != LINK_ACTIVE) begin
++    tick(1);
++    if (++waited > 100) fail($sformatf("%s: Retrain not carried out", what));
++  end
++
++  // replays from the return to the link error
++  opened = u_partner.replays_opened;
++  waited = 0;
++  while (!rdi_lp_linkerror) begin
++    tick(1);
++    if (++waited > 3 * timer + 100) fail($sformatf("%s: no link error %0d cycles after the return", what, waited));
++  end
++  $display("%s: link error %0d cycles after the return, %0d replays seen", what, waited,
++           u_partner.replays_opened - opened);
++  if (u_partner.replays_opened - opened != 1)
++    fail($sformatf("%s: %0d replays between the return and the link error, expected only the replay after Retrain",
++                   what, u_partner.replays_opened - opened));
++
++  traffic(1'b0);
++  tick(20);
++  u_partner.hold_acks = 1'b0;
++  take_down();
++endtask
++
 +// SHORT EXCURSIONS UNDER TRAFFIC
 +// The PHY leaves Active for two cycles or more while both directions are
 +// saturated, alone or a second time a few cycles after a return, so that
@@ -233,12 +282,16 @@
    phy_excursions(1'b1);
    retrain_meets_grant();
 +  for (int fmt = 0; fmt < 2; fmt++)
++    for (int active = 0; active <= 3; active++)
++      for (int length = 2; length <= 3; length++)
++        nak_before_retrain(1'(fmt), active, length);
++  for (int fmt = 0; fmt < 2; fmt++)
 +    for (int retry = 1; retry >= 0; retry--)
 +      short_excursions(1'(fmt), 1'(retry));
  endtask
  
  // RESET OF THE LINK DOMAIN ALONE
-@@ -1675,10 +1802,11 @@ task automatic test_retry_cex();
+@@ -1675,10 +1855,11 @@ task automatic test_retry_cex();
      cex_lost_at_retrain(1'(fmt), 3, 2, 4);
    end
  
@@ -255,7 +308,16 @@
  endtask
 --- a/tb/partner_die.sv
 +++ b/tb/partner_die.sv
-@@ -68,6 +68,7 @@ module partner_die
+@@ -57,6 +57,8 @@ module partner_die
+   int         retrain_at_half1 = 0;            // Retrain cycles in place of half 1 of the last flit corrupted above
+   bit         hold_acks = 1'b0;
+   bit         nak_frozen = 1'b0;               // one Nak of the frozen number, then normal
++  int         retrain_after_nak = 0;           // Retrain cycles after the beat that completes the frozen Nak
++  int         active_after_nak = 0;            // Active cycles between that beat and the Retrain
+   bit         ignore_acks = 1'b0;
+   bit         replay_allowed = 1'b0;
+   bit         naks_allowed = 1'b0;
+@@ -68,6 +70,7 @@ module partner_die
    int         idle_beats = 0;                  // idle beats at the next flit boundary
    bit         log_payloads = 1'b0;
    scripted_t  script [$];                      // overrides transmit and PHY state while not empty
@@ -263,7 +325,7 @@
  
    // STATISTICS
    int unsigned naks_received = 0;
-@@ -81,6 +82,8 @@ module partner_die
+@@ -81,10 +84,13 @@ module partner_die
    int unsigned excursions = 0;
    int unsigned restarts = 0;                   // returns to Active after Retrain or an excursion
    int unsigned gaps_received = 0;
@@ -272,7 +334,12 @@
    int unsigned replay_starts_checked = 0;
    int unsigned gaps_sent = 0;                  // flits between a lost one and its replay that the DUT numbers
    int unsigned injected_nops = 0;
-@@ -108,9 +111,11 @@ module partner_die
+   int unsigned replays_followed = 0;           // DUT replays seen from their first flit to the newest
++  int unsigned replays_opened = 0;             // DUT replays seen to start
+   logic [7:0]  frozen_ack = '0;
+   logged_t     payload_log [$];
+   int unsigned payloads_received = 0;          // payload flits from the DUT with a good CRC
+@@ -108,13 +114,16 @@ module partner_die
    int          replay_count = 0;
    logic [31:0] tx_resid [17];
    int          tx_resid_count = 0;
@@ -284,7 +351,12 @@
    int          gap_count = 0;
    int          tx_flits_since_payload = 0;
    logic [7:0]  ack_sent = '0;              // Ack number in the last header sent
-@@ -136,7 +141,6 @@ module partner_die
+   longint      ack_steady_since = 0;
++  bit          frozen_nak_placed = 1'b0;   // the frozen Nak is in the flit being built
+   logic [7:0]  lost_seq = '0;              // first transmission corrupted, replay not yet sent
+   bit          lost_open = 1'b0;
+   bit          gap_candidate = 1'b0;       // last payload header numbered past the lost flit
+@@ -136,7 +145,6 @@ module partner_die
    bit          rx_expect_explicit = 1'b0;
    logic [7:0]  rx_replay_from = '0;        // oldest flit the DUT holds, when Acks were frozen
    bit          rx_check_replay = 1'b0;
@@ -292,7 +364,7 @@
    flit256_t    rx_store [256];
    bit          rx_store_stack [256];
    bit          injected_nop = 1'b0;        // the flit corrupted last was a NOP
-@@ -275,7 +279,6 @@ module partner_die
+@@ -275,7 +283,6 @@ module partner_die
    // unacknowledged flit is known and the replay after Retrain must start there.
    function automatic void start_retrain();
      retrains++;
@@ -300,7 +372,7 @@
      seen_known      = 1'b0;
      replay_open     = 1'b0;
      rx_check_replay = params.retry && cycle - ack_steady_since >= 20;
-@@ -293,7 +296,6 @@ module partner_die
+@@ -293,7 +300,6 @@ module partner_die
    // flit afterwards must still be explicit, or a lost flit goes unnoticed.
    function automatic void start_excursion();
      excursions++;
@@ -308,7 +380,7 @@
      seen_known   = 1'b0;
      replay_open  = 1'b0;
    endfunction
-@@ -303,7 +305,17 @@ module partner_die
+@@ -303,7 +309,17 @@ module partner_die
      rx_expect_explicit = 1'b1;
    endfunction
  
@@ -326,7 +398,47 @@
      tx_resid_count      = 0;
      tx_half_waiting     = 1'b0;
      rx_count            = 0;
-@@ -530,6 +542,7 @@ module partner_die
+@@ -363,9 +379,10 @@ module partner_die
+     logic [7:0] number = hold_acks ? frozen_ack : ack_number;
+     logic [1:0] kind   = KIND_ACK;
+     if (nak_frozen) begin
+-      nak_frozen = 1'b0;
+-      number     = frozen_ack;
+-      kind       = KIND_NAK;
++      nak_frozen        = 1'b0;
++      frozen_nak_placed = 1'b1;
++      number            = frozen_ack;
++      kind              = KIND_NAK;
+     end else if (nak_request && !hold_acks) begin
+       nak_request = 1'b0;
+       kind        = KIND_NAK;
+@@ -449,6 +466,17 @@ module partner_die
+     lost_open     = 1'b1;
+   endfunction
+ 
++  // The Retrain follows the last beat of the flit that carries the frozen
++  // Nak after active_after_nak more cycles, so the whole Nak is sent in Active.
++  function automatic void plan_retrain_after_nak(int beats_left);
++    frozen_nak_placed = 1'b0;
++    if (retrain_after_nak == 0) return;
++    repeat (beats_left + active_after_nak) phy_plan.push_back(LINK_ACTIVE);
++    repeat (retrain_after_nak) phy_plan.push_back(LINK_RETRAIN);
++    phy_plan.push_back(LINK_ACTIVE);
++    retrain_after_nak = 0;
++  endfunction
++
+   function automatic void count_gap(bit corrupted);
+     if (gap_candidate && !corrupted) gaps_sent++;
+     gap_candidate = 1'b0;
+@@ -520,6 +548,7 @@ module partner_die
+       end
+ 
+       take = (32 - fill < 17) ? 32 - fill : 17;
++      if (frozen_nak_placed) plan_retrain_after_nak((take < 17) ? 1 : 0);
+       for (int i = 0; i < take; i++) beat[32*(fill+i) +: 32] = flit[32*i +: 32];
+       sent.entry.cycle[0]  = cycle;
+       sent.entry.cycle[1]  = (take == 17) ? cycle : cycle + 1;
+@@ -530,6 +559,7 @@ module partner_die
        if (take < 17) begin
          for (int i = take; i < 17; i++) tx_resid[i-take] = flit[32*i +: 32];
          tx_resid_count = 17 - take;
@@ -334,7 +446,15 @@
          tx_resid_pause = is_pause;
        end else if (is_pause) begin
          pause_now = 1'b1;
-@@ -588,6 +601,7 @@ module partner_die
+@@ -556,6 +586,7 @@ module partner_die
+     end
+     replayed = replaying;
+     flit = seal256(next_flit(sent));
++    if (frozen_nak_placed) plan_retrain_after_nak(1);
+     if (sent.first && corrupt_tx > 0) begin
+       corrupt_tx--;
+       injected_tx++;
+@@ -588,6 +619,7 @@ module partner_die
      sent.entry.dwords[1] = 32;
      record_sent(sent);
      tx_half_pending = flit;
@@ -342,7 +462,15 @@
      tx_half_waiting = 1'b1;
      return flit[1023:0];
    endfunction
-@@ -648,6 +662,7 @@ module partner_die
+@@ -630,6 +662,7 @@ module partner_die
+       replay_open = 1'b1;
+       replay_from = seq;
+       replay_end  = seen_newest;
++      replays_opened++;
+     end
+     replay_at = seq;
+     if (replay_open && seq == replay_end) begin
+@@ -648,6 +681,7 @@ module partner_die
      flit256_t    content;
      entry_t      entry;
      int          behind;
@@ -350,7 +478,7 @@
  
      if (!crc_good) begin
        crc_failures++;
-@@ -718,9 +733,17 @@ module partner_die
+@@ -718,9 +752,17 @@ module partner_die
      rx_expect_explicit = 1'b0;
      rx_last_seq = seq;
  
@@ -370,12 +498,12 @@
        if (params.retry && seq_distance(ack_sent, seq) > window_limit())
          fail($sformatf("DUT sent flit %0d with %0d unacknowledged, over the window", seq, seq_distance(ack_sent, seq)));
        entry.content = content;
-@@ -870,18 +893,17 @@ module partner_die
+@@ -870,18 +912,17 @@ module partner_die
      if (state_sts == LINK_ACTIVE) up_since_request = 1'b1;
      if (lp_valid && !dut_in_reset) begin
        if (req_idle_cycles > 3) fail("RDI beat from the DUT while it does not request Active");
 -      if (state_sts == LINK_RETRAIN && not_active_cycles > 3) fail("RDI beat from the DUT during Retrain");
-+      if (state_sts != LINK_ACTIVE && up_since_request && not_active_cycles > 3)
++      if (state_sts != LINK_ACTIVE && up_since_request && not_active_cycles > 2)
 +        fail($sformatf("RDI beat from the DUT in cycle %0d of RDI state %0d", not_active_cycles, state_sts));
        if (state_sts == LINK_RESET && !up_since_request) fail("RDI beat from the DUT before link-up");
      end
@@ -394,7 +522,7 @@
        if (params.fmt256) receive_beat256(lp_data);
        else               receive_beat68(lp_data);
      end
-@@ -896,7 +918,14 @@ module partner_die
+@@ -896,7 +937,14 @@ module partner_die
        pl_valid <= step.valid;
      end else begin
        // PHY STATES
@@ -410,7 +538,7 @@
          LINK_RESET: begin
            if (state_req != LINK_ACTIVE || !negotiated) excursion_left = 0;
            if (excursion_left > 0) begin
-@@ -976,6 +1005,12 @@ module partner_die
+@@ -976,6 +1024,12 @@ module partner_die
        end
      end
  
