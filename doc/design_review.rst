@@ -410,3 +410,55 @@ The testbench that covers rows 27 to 30 has these weaknesses:
   review's saturated stress run hit this once in 40 seeds, on the final RTL
   and on both earlier forms alike. The adapter replays from its real oldest
   unacknowledged flit, as the retry rules require.
+
+ECO 1.3
+-------
+
+ECO 1.3 mends row 32. Its first form also held a flag from the exit up to
+the transmit pipeline's first empty cycle. The testbench showed that the
+flag changed no output, because every earlier stage loads its valid with
+``link_active``, so one cycle of ``link_active`` low empties the pipeline,
+and the flag was left out. The mutation check then left one mutant alive
+(``retrain_ended`` taken while ``retrain`` holds instead of when it falls),
+which only the one-cycle Retrains had caught. Row 34 is the case that now
+catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - A Nak in the last beat before a Retrain of two cycles reaches the
+       retry logic in the cycle in which ``link_active`` returns, together
+       with the end of the Retrain. The replay that starts must count
+       toward ``REPLAY_LIMIT``, so that with a limit of 1 the next timer
+       expiry declares the link error. Started from the Retrain alone, it
+       would not count, and a second replay would run first.
+     - minor
+     - None needed. The adapter counts it (the Nak and the end of the
+       Retrain form one trigger).
+     - ``retrain``: a Nak 0 to 3 cycles before a Retrain of 2 or 3 cycles,
+       in both formats, exactly one replay between the return and the
+       link error
+
+The testbench and the change have these weaknesses:
+
+* A Nak or a timer expiry in the same cycle as the start of a replay is
+  dropped, because the start takes priority. By the pipeline's timing a
+  Nak sent before a Retrain arrives with the return or earlier, one sent
+  after it three cycles later or more, and the timer is cleared outside
+  Active, so no port input was found that hits it. This rests on reading
+  the RTL and was not simulated.
+* The short exits catch the old fault only with exits of exactly two
+  cycles. Exits of three cycles or more were already clean in release 1.2,
+  and in the case they check only the recovery.
+* The case runs with one seed, and its rounds vary only by a random delay
+  of 0 to 16 cycles before each exit.
+* Without retry the case allows the sequence numbers that an exit cuts,
+  and the specification gives no bound for them. In run 26 they came to
+  about ten flits an exit in 68-byte mode and three in 256-byte mode.

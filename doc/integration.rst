@@ -9,13 +9,15 @@ times them from the views in `Views`_.
 
 The figures below come from run 19, the release run of commit 7160795,
 which ended in SIGNOFF PASS with the release bars, unless another run is
-named. Runs 17 to 19 built the same layout. Release 1.2 (ECO 1.2, run 24)
-keeps its outline, pins, placement and clock tree, with two registers added
-to the tree. Where a figure of release 1.2 is not given, release 1.0's
-stands for it: clock insertion, skew and port skew moved by 0.4 ps or less
-(run 24), and setup slack rose from 26.2 ps to 29.1 ps. Release
-1.2 is signed off with the release bars (run 25, tag ``v1.2``). Figures that rest on the
-typical-only Liberty of the replay-buffer macros are marked as estimates.
+named. Runs 17 to 19 built the same layout. Release 1.3 is ECO 1.3 on the
+layout of release 1.2 (ECO 1.2, run 24), which keeps release 1.0's outline,
+pins, placement and clock tree, with two registers added to the tree. ECO
+1.3 adds two gates and no register (run 26). Where a figure of release 1.3
+is not given, release 1.0's stands for it: clock insertion, skew and port
+skew moved by 0.4 ps or less (run 27), and setup slack is 26.1 ps against
+release 1.0's 26.2 ps. Release 1.3 is signed off with the release bars (run 27, tag
+``v1.3``). Figures that rest on the typical-only Liberty of the
+replay-buffer macros are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -309,10 +311,10 @@ resistances. The slow corner uses the kit's SS libraries at 0.63 V and
    clock report by sink group, ``clock_report.txt``, built
 
 Sign-off's rebuilt check proves the committed LEF and both Liberty files
-equal to the ones just built. The committed files are release 1.2's. Its
+equal to the ones just built. The committed files are release 1.3's. Its
 LEF is release 1.0's byte for byte, and its models differ from release
-1.0's (kept in ``views/release_1_0/``) at the ports whose paths the ECO
-reaches. The SDC views are each mode's constraints as
+1.0's (kept in ``views/release_1_0/``) at the ports whose paths the ECOs
+reach. The SDC views are each mode's constraints as
 the timer holds them after the tree, with the reference register of every
 budget resolved.
 
@@ -322,8 +324,8 @@ Errata
 These are open after run 19. Release 1.1 closes item 10 and adds items 16
 to 18, which its review and testbench found and which stand since release
 1.0. Release 1.2 keeps that and mends four faults of release 1.1 that the
-list did not hold (design review, rows 27 to 30). Items 1 to 6 bear on how
-the top is built and timed.
+list did not hold (design review, rows 27 to 30). Release 1.3 closes item
+19. Items 1 to 6 bear on how the top is built and timed.
 
 .. csv-table::
    :header: item, weakness, workaround
@@ -346,4 +348,5 @@ the top is built and timed.
    15, "Some checks were limited. The kit has no antenna rules. DRC ran on 84 of the die's 420 windows and did not judge 67,718 markers in 14 rules that stock blocks break too. LVS traced metal and vias to the cell pins without device extraction.", "Run the chiplet's own antenna and DRC checks over every copy."
    16, "Only Retrain clears the receiver's trust flag. After a short Reset or LinkError of the RDI state with the link up, a partner whose first payload flit is implicit has it delivered under the number of the flit that the restart cut.", "Send an explicit header first after every return to Active, as the interface specification requires and as this adapter does, or retrain the link instead."
    17, "A Nak formed in the last cycles before the RDI state leaves Active is cut with its beat and not sent again.", "None needed. Retrain's replay, or else the partner's replay timer, recovers the flit."
-   18, "Only Retrain starts a replay. After a short Reset or LinkError of the RDI state with the link up, the flits cut in flight are recovered by the partner's Nak or replay timer (the testbench saw 12 flits in 68-byte mode and 4 in 256-byte mode go that way).", "Retrain the link rather than leave Active for Reset or LinkError while the link is up."
+   18, "Only Retrain starts a replay. After a short Reset or LinkError of the RDI state with the link up, the flits cut in flight are recovered by the partner's Nak or replay timer (in run 26 the testbench saw 12 flits in 68-byte mode and 4 in 256-byte mode go that way after exits of two and six cycles).", "Retrain the link rather than leave Active for Reset or LinkError while the link is up."
+   19, "Closed in release 1.3. In releases 1.0 to 1.2, after an exit of the RDI state from Active of two cycles, the adapter still sent one beat of the stream that it had begun before the exit, which the PHY carried once the state was Active again. A partner that frames from the first carried beat lost its framing (design review, row 32). ECO 1.3 withholds that beat.", "Use release 1.3."

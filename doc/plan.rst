@@ -308,7 +308,9 @@ After release 1.0 the RTL in ``rtl/`` stays frozen, and later changes are
 ECOs on its routed database with their RTL as patches in ``eco/``. ECO 1.2
 (release 1.2) holds ECO 1.1's receive change and four fixes of release 1.1,
 and adds 2 registers and 104 other cells (run 24). A new run from the mended RTL
-did not route in the crossing band (run 22).
+did not route in the crossing band (run 22). ECO 1.3 (release 1.3) stands
+on ECO 1.2's routed database and adds an AND5 and an inverter to the
+transmit output registers (run 26).
 
 Floorplan
 ---------

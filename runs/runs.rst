@@ -280,3 +280,23 @@ beside this table.
      - 0
      - 20,039
      - Run 25: ECO 1.2 with the release bars
+   * - run26 ECO 1.3 record
+     - 6e181ef
+     - make signoff-eco3 --record, ECO 1.3 on ECO 1.2's database; SIGNOFF PASS without the release bars
+     - +26.1 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,039
+     - Run 26: ECO 1.3, the whole sign-off with --record
+   * - run27 ECO 1.3 release
+     - 2ccce69
+     - make signoff-eco3 --release on the working folder's ECO 1.2 and release builds, SIGNOFF PASS
+     - +26.1 (sign-off, SS)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 20,039
+     - Run 27: ECO 1.3 with the release bars
