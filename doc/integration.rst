@@ -340,7 +340,7 @@ list did not hold (design review, rows 27 to 30). Release 1.3 closes item
    7, "The router still detours some crossing nets. The split stage mends their slew with buffers halfway along, at a cost in wire and power.", "None needed at the top. The figures above include them."
    8, "A corrupted pause flit is not recognized, and the receiver loses flit framing.", "Retrain the link, which restarts the receiver at dword 0."
    9, "Sideband messages carry no round number, so a parameters message sent just before a link down can fail the partner's next round.", "Write ``CTRL.link_enable`` to 0 and back to 1 when ``STATUS.nego_fail`` reads 1."
-   10, "Closed in release 1.1. In release 1.0 a CRC failure of half 0 of a 256-byte flit, followed by a stream restart before half 1, was neither counted nor answered by a Nak. ECO 1.1 takes the error on half 0 as it arrives.", "Use release 1.2."
+   10, "Closed in release 1.1. In release 1.0 a CRC failure of half 0 of a 256-byte flit, followed by a stream restart before half 1, was neither counted nor answered by a Nak. ECO 1.1 takes the error on half 0 as it arrives.", "Use release 1.3."
    11, "With retry off, flits in flight at a retrain are lost, as UCIe allows.", "Keep retry advertised in ``CAP``, as it is at reset."
    12, "The testbench cannot vary the synchronizer latency between 2 and 3 cycles.", "None. The crossings check covers their structure."
    13, "The hold check of ``fdi0_lp_cfg_rdy`` in both models lies above the routed path, by 5.1 ps at the slow corner and 2.6 ps at the fast one. The cause is not known.", "A hold miss at this one pin that is smaller than that can be timed with the netlist and the SPEF."

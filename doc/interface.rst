@@ -517,9 +517,13 @@ Transmit rules
   Nak.
 * An Ack of ``n`` frees every stored flit up to ``n``. An Ack or Nak that
   names a flit outside the unacknowledged window frees nothing.
-* A Nak of ``n`` frees up to ``n`` and then replays every flit that is still
-  unacknowledged, oldest first. With nothing left to replay it starts no
-  replay and does not count as one.
+* A Nak of ``n`` frees up to ``n``. If a flit is still unacknowledged, it
+  then replays from the oldest flit that was unacknowledged before the Nak,
+  so the flits that the Nak frees go out again first and the receiver drops
+  them as duplicates. A replay that has to wait, in 256-byte mode for the
+  next half 0 or for the RDI state to return to Active, starts from the
+  oldest flit still unacknowledged when it starts. With nothing left to
+  replay it starts no replay and does not count as one.
 * The replay timer counts cycles of the Active state while flits are
   unacknowledged, and starts again from 0 at every Ack that frees a flit, at
   the start of every replay and whenever the RDI state is not Active. When
